@@ -209,6 +209,9 @@ CONTROL                     a nak or a duplicate ack is pending, or the counters
                             CFG1
 ==========================  =====================================================
 
+Two CONTROL frames can leave closer together than CFG2 when the first one
+waited behind DATA frames.
+
 Responses on one link leave in the order of the requests on that link,
 because a port's request queue is executed in order and every response
 passes through one ordered stream. Responses on different links are not

@@ -184,7 +184,7 @@ Address  Name    Output               Reset    Unit       Meaning
 =======  ======  ===================  =======  =========  ===================================
 0x0010   CFG0    cfg_replay_timeout   8,750    cycles     resend of the oldest frame
 0x0011   CFG1    cfg_keepalive        875      cycles     CONTROL frame after a quiet link
-0x0012   CFG2    cfg_ctrl_gap         175      cycles     least gap between CONTROL frames
+0x0012   CFG2    cfg_ctrl_gap         175      cycles     gap after a CONTROL frame is queued
 0x0013   CFG3    cfg_init_interval    17,500   cycles     QUIET length and INIT repeat
 0x0014   CFG4    cfg_lock_timeout     43,750   cycles     lock timeout, 0 for none
 0x0015   CFG5    cfg_age_limit        16       grants     arbitration age limit, 0 for none

@@ -413,7 +413,7 @@ sent only when no DATA frame is due. It is sent in the following cases:
 
 * at once when a nak or a duplicate ack is pending
 * when ack or a release counter has changed since the last frame, but no
-  earlier than cfg_ctrl_gap after the last CONTROL frame
+  earlier than cfg_ctrl_gap after the last CONTROL frame was queued
 * when no frame of any kind has been sent for cfg_keepalive
 
 The keepalive repeats the counters while the link is otherwise idle, so a
