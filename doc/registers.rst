@@ -56,7 +56,7 @@ Address        Name              Access  Reset         Content
 0x000C-0x000F  MDIO0-MDIO3       RW      0x00000000    PHY management lines, one per port
 0x0010-0x0019  CFG0-CFG9         RW      section 4     timers and limits
 0x0020         LOG_WPTR          R       0x00000000    error log write pointer
-0x0021         LOG_RPTR          RW      0x00000000    error log read pointer
+0x0021         LOG_RPTR          RW      varies        error log read pointer
 0x0022         LOG_HIGH          R       -             entry at LOG_RPTR, bits 63:32
 0x0023         LOG_LOW           R       -             entry at LOG_RPTR, bits 31:0
 0x0024         LOG_LOST          R       0x00000000    events lost
@@ -191,7 +191,7 @@ Address  Name    Output               Reset    Unit       Meaning
 0x0016   CFG6    cfg_scrub_interval   255      mem_clk    cycles between scrub reads, 0 stops
 0x0017   CFG7    cfg_phy_reset_pulse  14       ticks      PHY reset pulse
 0x0018   CFG8    cfg_phy_retry        5,340    ticks      PHY retry timeout
-0x0019   CFG9    cfg_rx_stable        14       ticks      RXC stable before rejoin
+0x0019   CFG9    cfg_rx_stable        14       ticks      RXC stable before rejoin, 0 as 1
 =======  ======  ===================  =======  =========  ===================================
 
 Cycles are core_clk cycles (11.43 ns) unless marked, and a tick is 2^16 core
@@ -220,11 +220,13 @@ cycle after LOG_WPTR passes it, long before the next SPI read, which comes
 at least 131 core cycles later (``doc/clocks_resets.rst``, section 6).
 
 LOG_WPTR and LOG_RPTR are 10-bit pointers with a wrap bit above the 512
-entries, and the log is empty when they are equal. LOG_HIGH and LOG_LOW
-return the entry at LOG_RPTR, and bit 31 of LOG_RPTR reads as one if that
-entry had an uncorrectable error in the log RAM. Writing LOG_RPTR releases
-the entries before the written value. A value past LOG_WPTR sets LOG_RPTR to
-LOG_WPTR.
+entries, both reset to zero, and the log is empty when they are equal.
+LOG_HIGH and LOG_LOW return the entry at LOG_RPTR, and bit 31 of LOG_RPTR
+reads as one if that entry had an uncorrectable error in the log RAM.
+While the log is empty, LOG_HIGH, LOG_LOW and bit 31 show whatever word
+the log RAM holds at LOG_RPTR and have no meaning, so bit 31 has no fixed
+reset value. Writing LOG_RPTR releases the entries before the written
+value. A value past LOG_WPTR sets LOG_RPTR to LOG_WPTR.
 
 The log RAM is corrected on every read and scrubbed. The scrub reads one
 word every 256 core cycles through the read port, so a pass of the 512

@@ -726,6 +726,7 @@ The other ports keep running. The rejoin follows the timers in the
 following table. They count ticks of 2^16 core cycles (0.749 ms) that run
 freely, so the pulse and the retry timeout last between their value and
 one tick more, and the stable window between one tick less and its value.
+A stable window of 0 acts as 1.
 The PHY figures are assumed device figures.
 
 ===================  ======================  ===========  =====================================
