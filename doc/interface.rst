@@ -227,11 +227,11 @@ A neighbor must follow section 3 of the specification. It may send RD,
 WR, WRNP and RDEX on the request channel and RESP_RD and RESP_WR on the
 response channel, and the engine writes each response into its own SRAM
 at the response's ``addr``. A transaction must lie wholly inside its
-frame, no transaction may be sent beyond the credits of its channel, and
-no RDEX may be sent on a link until the paired write of the previous RDEX
-on that link has been sent. The outcome of frames that break a rule is
-given in the following table. The last two cases change what the neighbor
-may rely on.
+frame, no transaction may be sent beyond the credits of its channel, no
+burst may run past word 0xFFFFF, and no RDEX may be sent on a link until
+the paired write of the previous RDEX on that link has been sent. The
+outcome of frames that break a rule is given in the following table. The
+last three cases change what the neighbor may rely on.
 
 ==============================================  ============================================
 Frame or field                                  Outcome
@@ -253,6 +253,8 @@ transaction longer than the rest of its frame   rest of the frame dropped and co
 transaction beyond the channel's credits        held in its reorder slot until queue space
                                                 frees, nothing overwritten, R and the
                                                 neighbor's window stop meanwhile
+burst past word 0xFFFFF                         continues at word 0, not covered by the lock
+                                                rules
 ==============================================  ============================================
 
 3.3 Acknowledgements and replay
