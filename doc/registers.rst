@@ -334,7 +334,8 @@ The shared counters follow at the indices in the following table.
 Index    Counters
 =======  ==============================================================
 256-265  executor: issued, reads, writes, responses, locks, locks ended,
-         paired writes refused, bad commands, aborted, uncorrectable
+         paired writes refused, bad commands (unknown response commands
+         included), aborted, uncorrectable
 266-271  sram_ctrl: single errors, double errors, scrub write-backs,
          scrub passes, read data overflow, events dropped
 =======  ==============================================================

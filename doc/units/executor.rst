@@ -307,7 +307,8 @@ Counter                Counts
 ``stat_locks``         locks taken
 ``stat_lock_ended``    locks ended without their paired write
 ``stat_lock_refused``  paired writes refused
-``stat_bad_cmd``       requests answered with ST_BAD_CMD or dropped
+``stat_bad_cmd``       requests answered with ST_BAD_CMD or
+                       dropped, and unknown response commands
 ``stat_aborted``       responses ended with ST_ABORTED, and posted
                        writes ended by the mem reset sequence
 ``stat_rsp_uncorr``    responses with ST_UNCORR
