@@ -223,12 +223,12 @@ cmd     Name         Channel   Data words   Response
 
 A transaction occupies 2 + data words of queue space, and that is also its
 size in credits. A response copies tag, pressure and len_m1 from its
-request, carries the request's ``ret_addr`` in ``addr`` and the request's
-``addr`` in ``ret_addr``. The receiver of a response writes its data words,
-or for RESP_WR one completion word equal to the data bits of response
-header word 0, to its own SRAM from ``addr`` upward. A response with a
-status other than ST_OK is written the same way and is logged. The status
-values are given in the following table.
+request and sends excl as zero. It carries the request's ``ret_addr`` in
+``addr`` and the request's ``addr`` in ``ret_addr``. The receiver of a
+response writes its data words, or for RESP_WR one completion word equal to
+the data bits of response header word 0, to its own SRAM from ``addr``
+upward. A response with a status other than ST_OK is written the same way
+and is logged. The status values are given in the following table.
 
 ======  =============  ======================================================
 Value   Name           Meaning
