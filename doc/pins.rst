@@ -122,6 +122,13 @@ lies outside every image, so rewriting the flight image never touches it,
 and the sectors of the fallback images and of the jump entry can be locked
 in the flash.
 
+The fallback image has the pins and the register map of the flight image.
+It holds every PHY in reset with its outputs low and contains no link and
+no executor. It runs the register bus with the error log, the watchdog and
+the reload, the clock monitors, and the SRAM controller with its scrubber.
+Writes to PORT_CTRL, MDIO0 to MDIO3 and CFG0 to CFG5 are stored but have
+no effect, and the port and executor counters read zero.
+
 5 Pin table
 ===========
 
