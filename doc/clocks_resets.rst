@@ -460,7 +460,7 @@ park                           core_clk    mem_clk     tmr_sync
 park_done                      mem_clk     core_clk    tmr_sync
 cfg_scrub_interval (16 bits)   core_clk    mem_clk     tmr_sync, quasi-static
 port_off                       core_clk    tx_clk      tmr_sync in ``mac_tx``
-MAC event counts (3-bit       rx_clk[n],  core_clk    two registers, Gray coded
+MAC event counts (3-bit        rx_clk[n],  core_clk    two registers, Gray coded
 Gray, one per counter)         tx_clk
 SRAM counters (4-bit Gray)     mem_clk     core_clk    two registers, Gray coded
 reset chain sources            core_clk    every       reset_sync, asynchronous
