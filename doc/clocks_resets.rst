@@ -164,7 +164,7 @@ at most four windows (46.8 us) after it stops. The count saturates at
 The Gray counters keep their value through a reset of the sys domain,
 but the core-side samples restart at zero. The first window after PLL B
 locks, which is the window of port 0, can therefore count up to 15 edges
-of a stopped clock, and port 0 then reads as slow once.
+of a stopped clock and report port 0 as slow once.
 
 5 Port isolation and rejoin
 ===========================
