@@ -161,6 +161,11 @@ Each port is measured once every four windows, so a lost clock is reported
 at most four windows (46.8 us) after it stops. The count saturates at
 4,095.
 
+The Gray counters keep their value through a reset of the sys domain,
+but the core-side samples restart at zero. The first window after PLL B
+locks, which is the window of port 0, can therefore count up to 15 edges
+of a stopped clock and report port 0 as slow once.
+
 5 Port isolation and rejoin
 ===========================
 
@@ -455,7 +460,7 @@ park                           core_clk    mem_clk     tmr_sync
 park_done                      mem_clk     core_clk    tmr_sync
 cfg_scrub_interval (16 bits)   core_clk    mem_clk     tmr_sync, quasi-static
 port_off                       core_clk    tx_clk      tmr_sync in ``mac_tx``
-MAC event counts (3-bit       rx_clk[n],  core_clk    two registers, Gray coded
+MAC event counts (3-bit        rx_clk[n],  core_clk    two registers, Gray coded
 Gray, one per counter)         tx_clk
 SRAM counters (4-bit Gray)     mem_clk     core_clk    two registers, Gray coded
 reset chain sources            core_clk    every       reset_sync, asynchronous

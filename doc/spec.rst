@@ -223,12 +223,12 @@ cmd     Name         Channel   Data words   Response
 
 A transaction occupies 2 + data words of queue space, and that is also its
 size in credits. A response copies tag, pressure and len_m1 from its
-request, carries the request's ``ret_addr`` in ``addr`` and the request's
-``addr`` in ``ret_addr``. The receiver of a response writes its data words,
-or for RESP_WR one completion word equal to the data bits of response
-header word 0, to its own SRAM from ``addr`` upward. A response with a
-status other than ST_OK is written the same way and is logged. The status
-values are given in the following table.
+request and sends excl as zero. It carries the request's ``ret_addr`` in
+``addr`` and the request's ``addr`` in ``ret_addr``. The receiver of a
+response writes its data words, or for RESP_WR one completion word equal to
+the data bits of response header word 0, to its own SRAM from ``addr``
+upward. A response with a status other than ST_OK is written the same way
+and is logged. The status values are given in the following table.
 
 ======  =============  ======================================================
 Value   Name           Meaning
@@ -413,7 +413,7 @@ sent only when no DATA frame is due. It is sent in the following cases:
 
 * at once when a nak or a duplicate ack is pending
 * when ack or a release counter has changed since the last frame, but no
-  earlier than cfg_ctrl_gap after the last CONTROL frame
+  earlier than cfg_ctrl_gap after the last CONTROL frame was queued
 * when no frame of any kind has been sent for cfg_keepalive
 
 The keepalive repeats the counters while the link is otherwise idle, so a
@@ -726,6 +726,7 @@ The other ports keep running. The rejoin follows the timers in the
 following table. They count ticks of 2^16 core cycles (0.749 ms) that run
 freely, so the pulse and the retry timeout last between their value and
 one tick more, and the stable window between one tick less and its value.
+A stable window of 0 acts as 1.
 The PHY figures are assumed device figures.
 
 ===================  ======================  ===========  =====================================
