@@ -111,9 +111,9 @@ for them at once.
 5 Configuration and statistics
 ==============================
 
-The configuration inputs are ``cfg_ctrl_gap`` (cycles, minimum spacing
-of CONTROL frames) and ``cfg_keepalive`` (cycles without a frame before a
-CONTROL frame), both 16 bits. Their reset values are those of the register
+The configuration inputs are ``cfg_ctrl_gap`` (cycles from the queueing
+of a CONTROL frame to the earliest next one) and ``cfg_keepalive`` (cycles
+without a frame before a CONTROL frame), both 16 bits. Their reset values are those of the register
 map, section 4.
 
 The unit keeps no counter. It reports every counted event of port p as a
