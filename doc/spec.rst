@@ -64,9 +64,12 @@ any other value                   uncorrectable, flagged as a double error
 
 Every column has odd weight, so a double error gives an even non-zero
 syndrome and can never be taken for a single error. A word is encoded once,
-where it is assembled, and is corrected at every read but never re-encoded.
-A word with a double error is passed on unchanged, so the next decoder flags
-it again. ``secded_*`` in ``rtl/fabric_pkg.sv`` implements this code.
+where it is assembled, and is corrected at every read. A word with a double
+error is passed on unchanged, so the next decoder flags it again. The one
+exception is a data word of a RESP_RD whose read had a double error. It is
+encoded a second time from its data bits as read, and ST_UNCORR marks the
+response instead (section 2.5). ``secded_*`` in ``rtl/fabric_pkg.sv``
+implements this code.
 
 2.2 Ethernet framing
 --------------------
@@ -234,17 +237,18 @@ values are given in the following table.
 Value   Name           Meaning
 ======  =============  ======================================================
 0       ST_OK          completed
-1       ST_UNCORR      read data had a double error, passed on unchanged
+1       ST_UNCORR      a word read had a double error, its data bits are sent
 2       ST_LOCK_REF    paired write refused because its lock had ended
 3       ST_ABORTED     ended by a mem_clk domain reset (section 6.1)
 4       ST_BAD_CMD     unknown command or exclusive-read rule violated
 ======  =============  ======================================================
 
 A RESP_RD always carries len data words, so it has the size that was
-reserved for it. With ST_OK and ST_UNCORR they are the words read, and a
-word with a double error is passed on unchanged. With ST_BAD_CMD they are
-zero. With ST_ABORTED the words sent before the memory reset began are the
-words read and the rest are zero (section 6.1).
+reserved for it. With ST_OK and ST_UNCORR they are the words read. A word
+whose read had a double error carries its data bits as read and check bits
+computed from them, so its frame is sent with a good FCS. With ST_BAD_CMD
+they are zero. With ST_ABORTED the words sent before the memory reset began
+are the words read and the rest are zero (section 6.1).
 
 An unknown command on the request channel is taken as a command without
 data and is answered with RESP_WR and ST_BAD_CMD. An unknown command on the

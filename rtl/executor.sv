@@ -1109,8 +1109,16 @@ module executor
   // ===================================================================
 
   answer_t     answer;
-  word_t       out_word;
+  word_t       out_word, read_word;
   logic [8:0]  out_cancel_words;
+  logic [7:0]  read_check;
+
+  // A read word with a double error leaves as a codeword of its data
+  // bits, or mac_tx would poison every frame that carries it, resends
+  // included. ST_UNCORR in header word 0 still flags it.
+  secded_rows read_rows (.word({8'd0, rdata_word[63:0]}), .syndrome(read_check));
+
+  assign read_word = rdata_double ? {read_check, rdata_word[63:0]} : rdata_word;
 
   always_ff @(posedge clk)
     if (take_k[0])
@@ -1140,7 +1148,7 @@ module executor
       2'd1:    out_word <= secded_encode(h0);
       2'd2:    out_word <= secded_encode(h1);
       default: out_word <= cur_v[0].kind == ENT_MEM_READ && !engine_v[0].aborted && !abort_v[0]
-                           ? rdata_word : word_t'(0);
+                           ? read_word : word_t'(0);
     endcase
 
     out_cancel_words <= cur_v[0].kind == ENT_MEM_READ || cur_v[0].kind == ENT_IMM_RD

@@ -41,7 +41,10 @@ Every transaction that touches the SRAM or needs a response gets an entry
 in a 32-entry in-flight table, in issue order. The response engine takes
 the entries in that order. A read entry pops its words from the read data
 FIFO as they arrive and sends them to the requesting port at full rate,
-then header word 0 and header word 1. A write entry pops the
+then header word 0 and header word 1. A word that the FIFO flags as a
+double error is sent with its data bits as read and its check bits
+computed from them, and the response carries ST_UNCORR. Every other word
+is sent as the FIFO corrected it. A write entry pops the
 confirmation word of its write and, for WRNP, sends RESP_WR. Responses
 that need no SRAM cycle are entries too, so all responses leave in issue
 order through one stream. The engine takes the next entry in the cycle in

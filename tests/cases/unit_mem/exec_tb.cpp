@@ -216,11 +216,15 @@ struct Bench {
     }
   }
 
-  // Value a read must return, and whether it is flagged
+  // Value a read must return, and whether it is flagged. A word with a
+  // double error comes back as a clean codeword of its stored data bits.
   Word read_value(uint32_t a, bool &uncorr) {
     auto it = expect.find(a);
     if (it != expect.end()) return it->second;
-    if (double_at.count(a)) { uncorr = true; return sram.count(a) ? sram_initial_double[a] : initial(a); }
+    if (double_at.count(a)) {
+      uncorr = true;
+      return encode(sram.count(a) ? sram_initial_double[a].data : initial(a).data);
+    }
     return initial(a);
   }
   std::map<uint32_t, Word> sram_initial_double;
