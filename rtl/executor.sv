@@ -154,7 +154,13 @@ module executor
     logic            stream_keep;
   } control_t;
 
+  // eligible is stage 1 without leaving out the heads held in stages 2
+  // to 4. A write head is not eligible while a stream runs, which can
+  // cover every issue cycle, so waited keeps whether a head was eligible
+  // in any cycle since the last issue.
   typedef struct packed {
+    logic [HEADS-1:0]   eligible;
+    logic [HEADS-1:0]   waited;
     logic [HEADS-1:0]   aged;
     logic [HEADS*8-1:0] count;
   } age_t;
@@ -515,7 +521,8 @@ module executor
   // the action was decided, and the table, read space, FIFOs and stream
   // are free. Stage 1 leaves out the heads held in stages 2 to 4 and
   // stage 2 its own last choice, so no head is chosen twice on its way.
-  logic issue_k [3];
+  logic             issue_k [3];
+  logic [HEADS-1:0] eligible_k [3];
 
   // Port inputs, one cycle old
   // The heads, their response room and the flushes come from the ports at
@@ -607,6 +614,8 @@ module executor
         end
 
         if (i % VCS == 0 && lock_v[k].waiting[i / VCS]) ok = 1'b0;
+        eligible_k[k][i] = ok && live[k][i] && !halt_v[k];
+
         if (choice_v[k][i]) ok = 1'b0;
         if (pick_v[k].valid && pick_v[k].index == 3'(i)) ok = 1'b0;
         if (slot_v[k].valid && slot_v[k].index == 3'(i)) ok = 1'b0;
@@ -764,7 +773,7 @@ module executor
     always_comb begin
       logic [2:0]  g;
       logic [1:0]  gp;
-      logic        ok, step, finish, engine_free, available, grows;
+      logic        ok, step, finish, engine_free, available, seen, grows;
       logic [9:0]  left;
       logic [9:0]  space [4];
       logic [7:0]  age;
@@ -798,10 +807,13 @@ module executor
 
       // Ages count the issues that went elsewhere while a head was eligible.
       // The step is formed from registers and the issue only selects it.
+      age_d[k].eligible = eligible_k[k];
       for (int i = 0; i < HEADS; i++) begin
         age   = age_v[k].count[8*i +: 8];
-        grows = stage_v[k][i] && age != 8'hFF;
-        age_d[k].aged[i] = age_limit != '0 && age >= age_limit;
+        seen  = age_v[k].eligible[i] && live[k][i] || age_v[k].waited[i];
+        grows = seen && age != 8'hFF;
+        age_d[k].waited[i] = seen && !ok;
+        age_d[k].aged[i]   = age_limit != '0 && age >= age_limit;
         age_d[k].count[8*i +: 8] = !ok ? age : g == 3'(i) ? 8'd0 : grows ? age + 8'd1 : age;
       end
 

@@ -165,7 +165,12 @@ Among eligible heads, a head whose age has reached ``cfg_age_limit`` goes
 first. Otherwise the highest pressure wins. Ties go round robin, starting
 after the head issued last. The age of a head counts the issues that went
 to other heads while it was eligible, saturates at 255 and is cleared when
-the head is issued.
+the head is issued. A head ages at an issue if it was eligible in any cycle
+since the issue before, because a write head is not eligible while a
+stream runs and the streams of other ports can cover every issue cycle.
+Eligible here ignores that stage 1 leaves out the heads held in stages 2
+to 4. Heads already in stages 2 to 4 when a head becomes aged still issue
+ahead of it.
 
 4 Cycle timing
 ==============
@@ -348,7 +353,9 @@ Set              Contents
                  waiting on it
 ``count_tmr``    table entries per port, with the issue and the answer of
                  the last cycle
-``age_tmr``      eight head ages and whether each has reached the limit
+``age_tmr``      eight head ages, whether each has reached the limit,
+                 and whether each was eligible in the last cycle and
+                 since the last issue
 ``engine_tmr``   response engine phase, words left, flags
 ``cur_tmr``      kind, length, port and flags of the entry being answered
 ``out_tmr``      registered ``rsp_valid``, port, kind and cancel
@@ -417,13 +424,14 @@ uncorrectable header words and response-channel writes, over a shared
 address window that makes the lock rules meet. A reference model takes
 each issue in order and checks that no blocked head was issued and that
 every response (header fields, status and data) and every reservation and
-cancel match. No reservation may take a port beyond its response room,
+cancel match. A read of a word with a double error must return a clean
+codeword of the stored data bits and ST_UNCORR. No reservation may take a port beyond its response room,
 which is 600 words on ports 0 to 2 and 160 words on port 3, so that the
 room limits port 3. The port model registers ``rsp_avail`` and takes the
 flush one cycle after ``port_flush``, as ``port`` does. Port flushes and
 the mem reset sequence (quiesce, reset with flush, release) run at random
-times. Arbitration order is not checked, only
-that every transaction is issued in the end. In every mem_clk cycle the bench
+times. Arbitration order is not checked in this run, only that every
+transaction is issued in the end. In every mem_clk cycle the bench
 checks that ``wd_valid`` is high only in a cycle that follows a grant on
 ``wd_ready``. A planted bug that sends without the grant is caught by that
 check, and one that pops the FIFO on ``wd_ready`` itself, a cycle before
@@ -450,5 +458,25 @@ Last, every port queues groups of one posted write and sixteen one-word
 reads (the DR-13 mix), and the responses of an 8,000-cycle window must
 reach the 1.48 M/s per port of DR-13. The bench shows a port's next head
 eight cycles after an issue, and stage 1 sees it one cycle later, so the
-mix is limited there and reaches 25.2 M responses/s. In every run the read data FIFO must never be written
-while full (``stat_sram_overflow`` of ``sram_ctrl`` stays 0).
+mix is limited there and reaches 25.2 M responses/s.
+
+The same run then checks the age limit while write streams run. Ports 1
+and 2 queue 40 two-word writes each at pressure 3, port 3 queues either
+nothing or 40 one-word reads at pressure 3, and port 0 then shows one
+two-word write at pressure 0. Port 0 must be issued after at most
+``cfg_age_limit`` plus four grants to other ports. The four are the heads
+chosen between the issue that brings its age to the limit and the cycle in
+which stage 2 sees its aged flag. The grants counted are given in the
+following table.
+
+==================  ===============  ================
+``cfg_age_limit``   Reads, port 3    Grants to others
+==================  ===============  ================
+4                   none             4
+16                  none             16
+4                   40               4
+16                  40               16
+==================  ===============  ================
+
+In every run the read data FIFO must never be written while full
+(``stat_sram_overflow`` of ``sram_ctrl`` stays 0).

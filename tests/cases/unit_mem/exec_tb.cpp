@@ -922,6 +922,60 @@ struct Bench {
     return CORE_MHZ * double(total) / double(window);
   }
 
+  // ---------------------------------------------------------------
+  //  Age limit under write streams
+  // ---------------------------------------------------------------
+  // Ports 1 and 2 queue two-word writes of pressure 3, so a write stream
+  // runs in nearly every cycle, and port 0 shows one write of pressure 0.
+  // Port 0 must be issued after at most the age limit plus four grants to
+  // the other ports. The four are the heads chosen in the cycles between
+  // the issue that brings its age to the limit and the cycle in which
+  // stage 2 sees its aged flag.
+  unsigned age_wait(unsigned limit, int writes, int reads) {
+    dut.cfg_age_limit = limit;
+    for (int p = 1; p <= 2; p++)
+      for (int i = 0; i < writes; i++) {
+        Txn t;
+        t.h.cmd      = WR;
+        t.h.pressure = 3;
+        t.h.len_m1   = 1;
+        t.h.addr     = 1024 + 1024 * static_cast<uint32_t>(p) + 2 * static_cast<uint32_t>(i);
+        t.data.push_back(make_data(false));
+        t.data.push_back(make_data(false));
+        port[p].queue[0].push_back(t);
+      }
+    for (int i = 0; i < reads; i++) {
+      Txn t;
+      t.h.cmd      = RD;
+      t.h.pressure = 3;
+      t.h.tag      = port[3].next_tag++ & 255;
+      t.h.addr     = 1024 + 1024 * 3 + static_cast<uint32_t>(i);
+      t.ret_addr   = static_cast<uint32_t>(rng() & 0xFFFFF);
+      port[3].queue[0].push_back(t);
+    }
+    run_core(40);
+
+    Txn t;
+    t.h.cmd    = WR;
+    t.h.len_m1 = 1;
+    t.h.addr   = 1024 + 900;
+    t.data.push_back(make_data(false));
+    t.data.push_back(make_data(false));
+    port[0].queue[0].push_back(t);
+
+    uint64_t before = issued;
+    for (int n = 0; n < 20000 && !port[0].queue[0].empty(); n++) run_core(1);
+    unsigned others = static_cast<unsigned>(issued - before) - 1;
+    for (int n = 0; n < 200 && !idle(); n++) run_core(100);
+    if (!idle()) fail("age writes not drained");
+
+    std::printf("age limit %u, %d reads on port 3: port 0 issued after %u grants to other ports\n",
+                limit, reads, others);
+    if (others > limit + 4) fail("age limit " + std::to_string(limit) + " did not bound the wait");
+    dut.cfg_age_limit = 16;
+    return others;
+  }
+
   void step() {
     uint64_t t = std::min(mem_next, core_next);
     if (t == mem_next) {
@@ -991,6 +1045,10 @@ int main(int argc, char **argv) {
     for (int n = 0; n < 200 && !b.idle(); n++) b.run_core(100);
     if (!b.idle()) b.fail("short reads not drained");
     if (b.dut.stat[14] != 0) b.fail("read data FIFO written while full");
+    b.age_wait(4, 40, 0);
+    b.age_wait(16, 40, 0);
+    b.age_wait(4, 40, 40);
+    b.age_wait(16, 40, 40);
     if (b.errors) { std::printf("FAIL %d errors\n", b.errors); return 1; }
     std::printf("PASS\n");
     return 0;
