@@ -807,6 +807,8 @@ module executor
 
       // Ages count the issues that went elsewhere while a head was eligible.
       // The step is formed from registers and the issue only selects it.
+      // live drops the eligible bit of a head whose port was granted in
+      // the last cycle, because that bit still describes the issued head.
       age_d[k].eligible = eligible_k[k];
       for (int i = 0; i < HEADS; i++) begin
         age   = age_v[k].count[8*i +: 8];

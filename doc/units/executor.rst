@@ -167,9 +167,9 @@ after the head issued last. The age of a head counts the issues that went
 to other heads while it was eligible, saturates at 255 and is cleared when
 the head is issued. A head ages at an issue if it was eligible in any cycle
 since the issue before, because a write head is not eligible while a
-stream runs and the streams of other ports can cover every issue cycle.
-Eligible here ignores that stage 1 leaves out the heads held in stages 2
-to 4. Heads already in stages 2 to 4 when a head becomes aged still issue
+stream runs and the streams of other ports can cover every issue cycle. A
+head held in stages 2 to 4 counts as eligible, although stage 1 leaves it
+out. Heads already in stages 2 to 4 when a head becomes aged still issue
 ahead of it.
 
 4 Cycle timing
