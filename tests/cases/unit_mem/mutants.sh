@@ -62,6 +62,9 @@ exec|chosen_twice|executor.sv|s/if (choice_v\[k\]\[i\]) ok = 1'b0;//
 exec|space_held_ignored|executor.sv|s/held   = ~12'(slot_v\[k\].valid ? slot_v\[k\].mem_words : 8'd0);/held   = ~12'(0);/
 exec|grant_unseen|executor.sv|s/!(issue_k\[k\] \&\& slot_v\[k\].index\[2:1\] == 2'(i \/ VCS));/1'b1;/
 exec|room_ignored|executor.sv|s/q_head_valid\[i \/ VCS\]\[i % VCS\] \&\& head_fits\[i\] \&\&/q_head_valid[i \/ VCS][i % VCS] \&\&/
+exec|double_passed|executor.sv|s/assign read_word = rdata_double ? {read_check, rdata_word\[63:0\]} : rdata_word;/assign read_word = rdata_word;/
+exec|age_at_issue|executor.sv|s/seen  = age_v\[k\].eligible\[i\] \&\& live\[k\]\[i\] || age_v\[k\].waited\[i\];/seen  = stage_v[k][i];/
+exec|age_held_unseen|executor.sv|s/seen  = age_v\[k\].eligible\[i\] \&\& live\[k\]\[i\] ||/seen  = stage_v[k][i] ||/
 sram|no_confirm|sram_ctrl.sv|s/issued.confirm    = go_write \&\& op_last_k\[k\];/issued.confirm    = 1'b0;/
 sram|pop_when_empty|sram_ctrl.sv|s/queue_d\[k\].busy = \&queue_d\[k\].full || queue_d\[k\].halt;/queue_d[k].busy = |queue_d[k].full || queue_d[k].halt;/
 sram|grant_overrun|sram_ctrl.sv|s/claimed < 4'(BUFFER_WORDS);/claimed <= 4'(BUFFER_WORDS);/
