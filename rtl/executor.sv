@@ -154,7 +154,13 @@ module executor
     logic            stream_keep;
   } control_t;
 
+  // eligible is stage 1 without leaving out the heads held in stages 2
+  // to 4. A write head is not eligible while a stream runs, which can
+  // cover every issue cycle, so waited keeps whether a head was eligible
+  // in any cycle since the last issue.
   typedef struct packed {
+    logic [HEADS-1:0]   eligible;
+    logic [HEADS-1:0]   waited;
     logic [HEADS-1:0]   aged;
     logic [HEADS*8-1:0] count;
   } age_t;
@@ -515,7 +521,8 @@ module executor
   // the action was decided, and the table, read space, FIFOs and stream
   // are free. Stage 1 leaves out the heads held in stages 2 to 4 and
   // stage 2 its own last choice, so no head is chosen twice on its way.
-  logic issue_k [3];
+  logic             issue_k [3];
+  logic [HEADS-1:0] eligible_k [3];
 
   // Port inputs, one cycle old
   // The heads, their response room and the flushes come from the ports at
@@ -607,6 +614,8 @@ module executor
         end
 
         if (i % VCS == 0 && lock_v[k].waiting[i / VCS]) ok = 1'b0;
+        eligible_k[k][i] = ok && live[k][i] && !halt_v[k];
+
         if (choice_v[k][i]) ok = 1'b0;
         if (pick_v[k].valid && pick_v[k].index == 3'(i)) ok = 1'b0;
         if (slot_v[k].valid && slot_v[k].index == 3'(i)) ok = 1'b0;
@@ -764,7 +773,7 @@ module executor
     always_comb begin
       logic [2:0]  g;
       logic [1:0]  gp;
-      logic        ok, step, finish, engine_free, available, grows;
+      logic        ok, step, finish, engine_free, available, seen, grows;
       logic [9:0]  left;
       logic [9:0]  space [4];
       logic [7:0]  age;
@@ -798,10 +807,15 @@ module executor
 
       // Ages count the issues that went elsewhere while a head was eligible.
       // The step is formed from registers and the issue only selects it.
+      // live drops the eligible bit of a head whose port was granted in
+      // the last cycle, because that bit still describes the issued head.
+      age_d[k].eligible = eligible_k[k];
       for (int i = 0; i < HEADS; i++) begin
         age   = age_v[k].count[8*i +: 8];
-        grows = stage_v[k][i] && age != 8'hFF;
-        age_d[k].aged[i] = age_limit != '0 && age >= age_limit;
+        seen  = age_v[k].eligible[i] && live[k][i] || age_v[k].waited[i];
+        grows = seen && age != 8'hFF;
+        age_d[k].waited[i] = seen && !ok;
+        age_d[k].aged[i]   = age_limit != '0 && age >= age_limit;
         age_d[k].count[8*i +: 8] = !ok ? age : g == 3'(i) ? 8'd0 : grows ? age + 8'd1 : age;
       end
 
@@ -1109,8 +1123,16 @@ module executor
   // ===================================================================
 
   answer_t     answer;
-  word_t       out_word;
+  word_t       out_word, read_word;
   logic [8:0]  out_cancel_words;
+  logic [7:0]  read_check;
+
+  // A read word with a double error leaves as a codeword of its data
+  // bits, or mac_tx would poison every frame that carries it, resends
+  // included. ST_UNCORR in header word 0 still flags it.
+  secded_rows read_rows (.word({8'd0, rdata_word[63:0]}), .syndrome(read_check));
+
+  assign read_word = rdata_double ? {read_check, rdata_word[63:0]} : rdata_word;
 
   always_ff @(posedge clk)
     if (take_k[0])
@@ -1140,7 +1162,7 @@ module executor
       2'd1:    out_word <= secded_encode(h0);
       2'd2:    out_word <= secded_encode(h1);
       default: out_word <= cur_v[0].kind == ENT_MEM_READ && !engine_v[0].aborted && !abort_v[0]
-                           ? rdata_word : word_t'(0);
+                           ? read_word : word_t'(0);
     endcase
 
     out_cancel_words <= cur_v[0].kind == ENT_MEM_READ || cur_v[0].kind == ENT_IMM_RD
