@@ -426,9 +426,9 @@ address window that makes the lock rules meet. A reference model takes
 each issue in order and checks that no blocked head was issued and that
 every response (header fields, status and data) and every reservation and
 cancel match. A read of a word with a double error must return a clean
-codeword of the stored data bits and ST_UNCORR. No reservation may take a port beyond its response room,
-which is 600 words on ports 0 to 2 and 160 words on port 3, so that the
-room limits port 3. The port model registers ``rsp_avail`` and takes the
+codeword of the stored data bits and ST_UNCORR. No reservation may take a
+port beyond its response room, which is 600 words on ports 0 to 2 and 160
+words on port 3, so that the room limits port 3. The port model registers ``rsp_avail`` and takes the
 flush one cycle after ``port_flush``, as ``port`` does. Port flushes and
 the mem reset sequence (quiesce, reset with flush, release) run at random
 times. Arbitration order is not checked in this run, only that every
@@ -465,10 +465,8 @@ The same run then checks the age limit while write streams run. Ports 1
 and 2 queue 40 two-word writes each at pressure 3, port 3 queues either
 nothing or 40 one-word reads at pressure 3, and port 0 then shows one
 two-word write at pressure 0. Port 0 must be issued after at most
-``cfg_age_limit`` plus four grants to other ports. The four are the heads
-chosen between the issue that brings its age to the limit and the cycle in
-which stage 2 sees its aged flag. The grants counted are given in the
-following table.
+``cfg_age_limit`` grants to other ports. The grants counted are given in
+the following table.
 
 ==================  ===============  ================
 ``cfg_age_limit``   Reads, port 3    Grants to others

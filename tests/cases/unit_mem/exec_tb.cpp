@@ -927,10 +927,8 @@ struct Bench {
   // ---------------------------------------------------------------
   // Ports 1 and 2 queue two-word writes of pressure 3, so a write stream
   // runs in nearly every cycle, and port 0 shows one write of pressure 0.
-  // Port 0 must be issued after at most the age limit plus four grants to
-  // the other ports. The four are the heads chosen in the cycles between
-  // the issue that brings its age to the limit and the cycle in which
-  // stage 2 sees its aged flag.
+  // Port 0 must be issued after at most the age limit of grants to the
+  // other ports (specification 4.1).
   unsigned age_wait(unsigned limit, int writes, int reads) {
     dut.cfg_age_limit = limit;
     for (int p = 1; p <= 2; p++)
@@ -971,7 +969,7 @@ struct Bench {
 
     std::printf("age limit %u, %d reads on port 3: port 0 issued after %u grants to other ports\n",
                 limit, reads, others);
-    if (others > limit + 4) fail("age limit " + std::to_string(limit) + " did not bound the wait");
+    if (others > limit) fail("age limit " + std::to_string(limit) + " did not bound the wait");
     dut.cfg_age_limit = 16;
     return others;
   }
