@@ -469,13 +469,16 @@ module sram_ctrl
       // being claimed twice. A write-back is dropped if any write reached
       // the scrubbed address after its read, because the corrected word
       // would be stale.
+      // The timer is loaded one cycle after the read, and the steps from
+      // expiry through IDLE and READ to the next read take three more, so
+      // it starts at the interval less four. Below four it starts expired.
       scrub_d[k] = scrub_v[k];
       scrub_d[k].issued  = scrub_read_k[k] || scrub_write_k[k];
       scrub_d[k].enabled = interval_v[k] != '0;
       scrub_d[k].move    = 1'b0;
       scrub_d[k].addr    = scrub_v[k].move ? scrub_next : scrub_v[k].addr;
       if (scrub_v[k].phase == SCRUB_READ && scrub_v[k].issued)
-        scrub_d[k].timer = {interval_v[k] == '0, interval_v[k] - 16'd1};
+        scrub_d[k].timer = {1'b0, interval_v[k]} - 17'd4;
       else if (!scrub_v[k].timer[16])
         scrub_d[k].timer = scrub_v[k].timer - 17'd1;
 

@@ -67,6 +67,7 @@ sram|pop_when_empty|sram_ctrl.sv|s/queue_d\[k\].busy = \&queue_d\[k\].full || qu
 sram|grant_overrun|sram_ctrl.sv|s/claimed < 4'(BUFFER_WORDS);/claimed <= 4'(BUFFER_WORDS);/
 sram|take_on_grant|sram_ctrl.sv|s/buffer_d\[k\].arrived = wd_valid;/buffer_d[k].arrived = buffer_v[k].open;/
 sram|head_held|sram_ctrl.sv|s/buffer_v\[k\].head + 3'(pop);/buffer_v[k].head;/
+sram|scrub_late|sram_ctrl.sv|s/interval_v\[k\]} - 17'd4;/interval_v[k]} - 17'd1;/
 exec|send_ungranted|executor.sv|s/assign wd_valid = wd_shown \&\& grant_v\[0\];/assign wd_valid = wd_shown;/
 exec|pop_on_wire|executor.sv|s/.rd_ready(grant_v\[0\])/.rd_ready(wd_ready)/
 park|dq_off_at_park|sram_io.sv|s/assign gate_data    = \&park_seen\[PARK_HOLD+1:1\];/assign gate_data    = parked;/

@@ -2,6 +2,7 @@
 //  sram_tb.cpp   SRAM controller testbench with pipelined SRAM model
 // =====================================================================
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -132,6 +133,12 @@ struct Bench {
   bool     measuring = false, data_always = false;
   uint64_t rate_cycles = 0, rate_first = 0, rate_last = 0;
 
+  // Scrub read spacing, with a write-back after every second read
+  struct Gap { uint64_t cycles; bool written; };
+  bool             spacing = false, wrote_back = false;
+  uint64_t         scrub_reads = 0, last_scrub = 0;
+  std::vector<Gap> gaps;
+
   explicit Bench(uint64_t seed) : rng(seed) {}
 
   int  pick(int n) { return static_cast<int>(rng() % static_cast<uint64_t>(n)); }
@@ -251,6 +258,21 @@ struct Bench {
     if (ce && measuring) {
       if (rate_cycles++ == 0) rate_first = cycle;
       rate_last = cycle;
+    }
+
+    if (ce && spacing) {
+      if (we) {
+        wrote_back = true;
+      } else {
+        if (scrub_reads++ > 0) gaps.push_back(Gap{cycle - last_scrub, wrote_back});
+        last_scrub = cycle;
+        wrote_back = false;
+        if (scrub_reads % 2 == 0) {
+          uint32_t next = (addr + 1) & 0xFFFFF;
+          sram[next] = flip(cell(next), pick(72));
+          single_at.insert(next);
+        }
+      }
     }
 
     if (ce) {
@@ -503,6 +525,36 @@ int main(int argc, char **argv) {
   if (b.dut.stat_scrub_fixed != b.fixed_seen + b.dut.stat_event_drop)
     b.fail("stat_scrub_fixed differs from the corrected events");
   if (b.dut.stat_sram_overflow != 0) b.fail("read data FIFO overflow counted");
+
+  // Scrub reads with no traffic come exactly CFG6 cycles apart, and no
+  // closer than the read, check and write-back steps allow. The first
+  // gaps after a change are left out, as the new value may be sampled
+  // torn.
+  constexpr uint64_t LEAST = 12, LEAST_WRITTEN = 14;
+  const uint16_t intervals[] = {255, 40, 15, 14, 13, 12, 11, 4, 3, 1};
+  b.spacing = true;
+  for (uint16_t interval : intervals) {
+    uint64_t step = std::max<uint64_t>(interval, LEAST_WRITTEN);
+    b.dut.cfg_scrub_interval = interval;
+    b.run_mem_cycles(3 * step);
+    b.gaps.clear();
+    b.run_mem_cycles(20 * step);
+    uint64_t plain = 0, written = 0, low = UINT64_MAX, high = 0;
+    for (const auto &gap : b.gaps) {
+      uint64_t want = std::max<uint64_t>(interval, gap.written ? LEAST_WRITTEN : LEAST);
+      (gap.written ? written : plain)++;
+      low  = std::min(low, gap.cycles);
+      high = std::max(high, gap.cycles);
+      if (gap.cycles != want)
+        b.fail("CFG6 " + std::to_string(interval) + ": scrub reads " + std::to_string(gap.cycles) +
+               " cycles apart, expected " + std::to_string(want));
+    }
+    std::printf("CFG6 %3u: scrub reads %llu to %llu cycles apart (%llu gaps, %llu with a write-back)\n",
+                interval, static_cast<unsigned long long>(low), static_cast<unsigned long long>(high),
+                static_cast<unsigned long long>(plain + written), static_cast<unsigned long long>(written));
+    if (plain < 5 || written < 5) b.fail("CFG6 " + std::to_string(interval) + ": too few scrub reads");
+  }
+  b.spacing = false;
 
   std::printf("seed %llu reads %llu writes %llu words %llu confirms %llu single %llu "
               "double %llu fixed %u events %llu/%llu passes %u drops %u\n",
