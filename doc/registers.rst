@@ -188,7 +188,8 @@ Address  Name    Output               Reset    Unit       Meaning
 0x0013   CFG3    cfg_init_interval    17,500   cycles     QUIET length and INIT repeat
 0x0014   CFG4    cfg_lock_timeout     43,750   cycles     lock timeout, 0 for none
 0x0015   CFG5    cfg_age_limit        16       grants     arbitration age limit, 0 for none
-0x0016   CFG6    cfg_scrub_interval   255      mem_clk    cycles between scrub reads, 0 stops
+0x0016   CFG6    cfg_scrub_interval   255      mem_clk    cycles between scrub reads, 0 stops,
+                                                          at least 12, or 14 after a write-back
 0x0017   CFG7    cfg_phy_reset_pulse  14       ticks      PHY reset pulse
 0x0018   CFG8    cfg_phy_retry        5,340    ticks      PHY retry timeout
 0x0019   CFG9    cfg_rx_stable        14       ticks      RXC stable before rejoin

@@ -781,10 +781,13 @@ recovered by replay.
 
 The scrubber in ``sram_ctrl`` reads one SRAM word every cfg_scrub_interval
 mem_clk cycles in the gaps between commands. At the reset value of 255
-cycles a full pass of 1M words takes 1M x 255 / 150 MHz = 1.78 s. A word
-with a single error is written back corrected only if no write to that
-address was issued between the scrub read and the write-back, because such
-a write holds newer data. A double error is never written back and is
+cycles a full pass of 1M words takes 1M x 255 / 150 MHz = 1.78 s. Reads
+cannot come closer than 12 cycles, or 14 after a write-back, which is the
+time that a read, its error check and the write-back take, and a smaller
+cfg_scrub_interval gives that spacing. A word with a single error is
+written back corrected only if no write to that address was issued
+between the scrub read and the write-back, because such a write holds
+newer data. A double error is never written back and is
 logged. ``regbus`` scrubs its error log RAM in the same way, one word
 every 256 core cycles. Reorder slots, queues, replay slots and FIFOs are not
 scrubbed, because every word is rewritten or read and corrected within a

@@ -180,6 +180,14 @@ its last read and enters its read phase. No command is moved into the
 burst register during the read phase and the write-back phase, so the
 scrubber gets the first cycle in which the burst register is empty. Its
 phase advances in the cycle after its read or write-back was issued.
+With no command in the way, scrub reads are exactly
+``cfg_scrub_interval`` cycles apart.
+
+The error flags of a scrub read are known ten cycles after it issues, and
+the phase passes through idle to the next read in two more, so reads
+cannot come closer than 12 cycles. A write-back adds two cycles, which
+makes the least spacing 14 after a corrected word. Any smaller nonzero
+interval gives that spacing.
 
 While the read is in the SRAM pipeline, every write issued to the same
 address sets a dirty flag. The address compare is registered, so a write
@@ -364,10 +372,14 @@ two-cycle write data timing, the turnaround rule, OE# while parked, every
 event against the seeded errors, the final SRAM contents against the
 commands (so a stale write-back fails) and the counters against the SRAM
 model, and that the one-word commands issue at one per cycle (1.5 when
-alternating) within eight cycles. Planted bugs in the dirty flag, the
-turnaround, the return stage, the confirmation word, the queue pop, the
-grant count (one word more), the arrival flag (a word taken on every grant)
-and the buffer read pointer are each caught (``mutants.sh``). A scrub pass
+alternating) within eight cycles. With no traffic it then measures the
+spacing of scrub reads at ten intervals from 255 down to 1, with a single
+error planted in every second word read, and checks each gap against the
+interval and the least spacing of section 5. Planted bugs in the dirty
+flag, the turnaround, the return stage, the confirmation word, the queue
+pop, the grant count (one word more), the arrival flag (a word taken on
+every grant), the buffer read pointer and the scrub timer load (reads
+three cycles late) are each caught (``mutants.sh``). A scrub pass
 over all 1M words is not run, so ``stat_scrub_pass`` is not checked, and a
 mem_clk reset is exercised only in the executor testbench. A command write
 to the scrub address issued in the cycle right before the write-back is not
