@@ -17,7 +17,7 @@ module port_ctrl (
   input  logic        force_isolate,
   input  logic        flush_done,
 
-  output logic [2:0]  rx_hold,
+  output logic [2:0]  rx_hold_next,
   output logic        flush_next [3],
   output logic        rx_flush,
   output logic        tx_flush,
@@ -192,7 +192,7 @@ module port_ctrl (
       end
     end
 
-    assign rx_hold[k] = current.state != PORT_JOIN && current.state != PORT_UP;
+    assign rx_hold_next[k] = port_d[k].state != PORT_JOIN && port_d[k].state != PORT_UP;
   end
 
   tmr_reg #(.W($bits(port_t))) port_tmr (.clk, .rst, .d(port_d), .v(port_v));

@@ -61,7 +61,9 @@ module reset_ctrl
   // ===================================================================
 
   logic [2:0] sys_source;
-  assign sys_source = {3{~pll_b_locked}};
+
+  reset_source sys_source_tmr (
+    .clk(core_clk), .locked(pll_b_locked), .d(3'b000), .q(sys_source));
 
   reset_sync sys_rst_tmr (
     .clk(core_clk), .source(sys_source), .rst(sys_rst), .srst(sys_srst));
@@ -129,7 +131,7 @@ module reset_ctrl
   // partner that must end its outstanding work first.
   logic [6:0] seq_quiesce, seq_flush;
   logic [6:0] quiesce_done;
-  logic [2:0] seq_reset [7];
+  logic [2:0] seq_reset_next [7];
 
   assign quiesce_done = {4'b1111, tx_quiesce_done, mem_quiesce_done, 1'b1};
 
@@ -142,7 +144,7 @@ module reset_ctrl
       .quiesce_done (quiesce_done[d]),
       .quiesce      (seq_quiesce[d]),
       .flush        (seq_flush[d]),
-      .dom_reset    (seq_reset[d]),
+      .reset_next   (seq_reset_next[d]),
       .busy         (domain_reset_busy[d]),
       .timeout      (domain_quiesce_timeout[d]));
   end
@@ -159,7 +161,7 @@ module reset_ctrl
   // ===================================================================
 
   logic             rx_ok   [PORTS][3];
-  logic [2:0]       rx_hold [PORTS];
+  logic [2:0]       rx_hold_next [PORTS];
   logic [PORTS-1:0] port_rx_flush, port_tx_flush;
   logic             flush_next [PORTS][3];
 
@@ -192,7 +194,7 @@ module reset_ctrl
       .enable           (port_enable[n]),
       .force_isolate    (port_force_isolate[n]),
       .flush_done       (flush_done[n]),
-      .rx_hold          (rx_hold[n]),
+      .rx_hold_next     (rx_hold_next[n]),
       .flush_next       (flush_next[n]),
       .rx_flush         (port_rx_flush[n]),
       .tx_flush         (port_tx_flush[n]),
@@ -212,14 +214,20 @@ module reset_ctrl
   //  Domain reset chains
   // ===================================================================
 
-  // Chain k of a domain is asserted from copy k of each source, so an
-  // upset in one sequencer copy or one chain resets one copy only.
+  // Chain k of a domain is set by copy k of its source register, so an
+  // upset in one sequencer copy or one chain resets one copy only. A
+  // decode of the voted sequencer state can pass through RESET when two
+  // state bits change together, so every chain is set by a register that
+  // is loaded from the next state and set while its PLL is not locked.
   logic [2:0] core_source, mem_source, tx_source;
   logic [2:0] rx_source [PORTS];
 
-  assign core_source = {3{~pll_b_locked}} | seq_reset[0];
-  assign mem_source  = {3{~pll_a_locked}} | seq_reset[1];
-  assign tx_source   = {3{~pll_a_locked}} | seq_reset[2];
+  reset_source core_source_tmr (
+    .clk(core_clk), .locked(pll_b_locked), .d(seq_reset_next[0]), .q(core_source));
+  reset_source mem_source_tmr (
+    .clk(core_clk), .locked(pll_a_locked), .d(seq_reset_next[1]), .q(mem_source));
+  reset_source tx_source_tmr (
+    .clk(core_clk), .locked(pll_a_locked), .d(seq_reset_next[2]), .q(tx_source));
 
   reset_sync core_rst_tmr (
     .clk(core_clk), .source(core_source), .rst(core_rst), .srst(core_srst));
@@ -229,7 +237,9 @@ module reset_ctrl
     .clk(tx_clk), .source(tx_source), .rst(tx_rst), .srst(tx_srst));
 
   for (genvar n = 0; n < PORTS; n++) begin : g_rx
-    assign rx_source[n] = rx_hold[n] | seq_reset[3+n];
+    reset_source rx_source_tmr (
+      .clk(core_clk), .locked(pll_b_locked), .d(rx_hold_next[n] | seq_reset_next[3+n]),
+      .q(rx_source[n]));
 
     reset_sync rx_rst_tmr (
       .clk(rx_clk[n]), .source(rx_source[n]), .rst(rx_rst[n]), .srst(rx_srst[n]));
@@ -254,7 +264,7 @@ module reset_seq #(
   input  logic       quiesce_done,
   output logic       quiesce,
   output logic       flush,
-  output logic [2:0] dom_reset,
+  output logic [2:0] reset_next,
   output logic       busy,
   output logic       timeout
 );
@@ -317,7 +327,7 @@ module reset_seq #(
       endcase
     end
 
-    assign dom_reset[k] = state_v[k] == SEQ_RESET;
+    assign reset_next[k] = state_d[k] == SEQ_RESET;
   end
 
   tmr_reg #(.W(3)) seq_tmr (.clk, .rst, .d(state_d), .v(state_v));
@@ -326,6 +336,44 @@ module reset_seq #(
   assign quiesce = busy && state_v[0] != SEQ_PENDING;
   assign flush   = quiesce && state_v[0] != SEQ_QUIESCE;
   assign timeout = timeout_k[0];
+
+endmodule
+
+// =====================================================================
+//  Triplicated reset source, core_clk
+// =====================================================================
+
+// Copy k is loaded from d[k] and set while the PLL is not locked. The
+// copies have no voter, because each one sets only its own chain and is
+// rewritten from its own sequencer copy in every cycle.
+module reset_source (
+  input  logic       clk,
+  input  logic       locked,
+  input  logic [2:0] d,
+  output logic [2:0] q
+);
+
+  reset_source_copy c0 (.clk, .locked, .d(d[0]), .q(q[0]));
+  reset_source_copy c1 (.clk, .locked, .d(d[1]), .q(q[1]));
+  reset_source_copy c2 (.clk, .locked, .d(d[2]), .q(q[2]));
+
+endmodule
+
+(* keep_hierarchy *)
+module reset_source_copy (
+  input  logic clk,
+  input  logic locked,
+  input  logic d,
+  output logic q
+);
+
+  (* keep *) logic state /*verilator public_flat_rw*/;
+
+  always_ff @(posedge clk or negedge locked)
+    if (!locked) state <= 1'b1;
+    else         state <= d;
+
+  assign q = state;
 
 endmodule
 

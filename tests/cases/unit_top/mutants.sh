@@ -32,6 +32,7 @@ reload_no_park|regbus.sv|s/if (reload_start) reload_d\[k\] = {RELOAD_PARK, 16'd0
 drain_no_wait|port_ctrl.sv|s/          if (flush_done) begin$/          if (1'b1) begin/
 timer_no_carry|port_ctrl.sv|s/port_d\[k\].timer.carry  = timer_inc;/port_d[k].timer.carry  = 1'b0;/
 reset_no_quiesce|reset_ctrl.sv|s/if (pass_end\[k\] \&\& (quiesce_done || expired\[k\])) begin/if (pass_end[k]) begin/
+reset_late|reset_ctrl.sv|s/assign reset_next\[k\] = state_d\[k\] == SEQ_RESET;/assign reset_next[k] = state_v[k] == SEQ_RESET;/
 monitor_one_port|clock_monitor.sv|s/measure_d\[k\].status\[done_port\[k\]\] = status_now;/measure_d[k].status[0] = status_now;/
 log_no_scrub|regbus.sv|s/assign scrub_write = scrub_v\[0\].state == SCRUB_FIX \&\& !write_v\[0\]\[9\];/assign scrub_write = 1'b0;/
 log_scrub_stale|regbus.sv|s/assign hit_now    = write_v\[k\]\[9\] \&\& write_v\[k\]\[8:0\] == scrub_v\[k\].address;/assign hit_now    = 1'b0;/

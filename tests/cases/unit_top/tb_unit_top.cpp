@@ -403,16 +403,22 @@ void test_ports() {
 void test_domain_reset() {
   bool   reset_before_quiesce = false, release_before_flush_end = false;
   bool   saw_reset = false, saw_release = false, saw_flush = false;
-  uint64_t quiesce_at = 0;
+  bool   reset_with_flush = false;
+  uint64_t quiesce_at = 0, flush_at = 0, release_at = 0;
   dut->mem_quiesce_done = 0;
   watcher = [&] {
     if (dut->mem_quiesce && !quiesce_at) quiesce_at = now;
+    if (dut->mem_flush && !flush_at) {
+      flush_at         = now;
+      reset_with_flush = dut->mem_rst == 0x7;
+    }
     if (dut->mem_rst == 0x7) {
       saw_reset = true;
       if (!dut->mem_quiesce || !dut->mem_flush) reset_before_quiesce = true;
     }
     if (saw_reset && dut->mem_rst == 0 && !saw_release) {
       saw_release = true;
+      release_at  = now;
       release_before_flush_end = dut->mem_flush;
     }
     if (dut->mem_flush) saw_flush = true;
@@ -425,6 +431,15 @@ void test_domain_reset() {
   watcher = nullptr;
   expect(saw_reset && saw_flush && !reset_before_quiesce, "mem reset without quiesce and flush");
   expect(saw_release && release_before_flush_end, "flush ended before the mem reset released");
+
+  // RESET asserts every chain on the core edge that enters it and lasts
+  // one pass, after which a chain releases on the second mem_clk edge
+  const uint64_t pass = 16 * 2 * CORE_HALF, mem_period = 2 * clocks[1].half;
+  uint64_t held = release_at - flush_at;
+  expect(reset_with_flush, "mem chains not all set on the edge that entered RESET");
+  expect(held >= pass + mem_period && held <= pass + 2 * mem_period,
+         "mem reset held " + std::to_string(held) + " ps from the RESET step");
+  std::printf("domain reset: mem reset held %.1f ns from the RESET step\n", held / 1000.0);
   expect(!dut->mem_quiesce && !dut->mem_flush && dut->mem_rst == 0, "mem sequence did not end");
   expect(read(R_DOMAIN_RESET) == 0, "domain reset still busy");
 }
