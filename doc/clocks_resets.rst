@@ -57,10 +57,11 @@ and sim_locked) by hierarchical name.
 
 Every domain has three reset synchronizer chains (module ``reset_sync``,
 instances named ``<domain>_rst_tmr`` with copies c0, c1 and c2). Chain k is
-asserted asynchronously by copy k of its sources and released after two
-clock edges of its domain, and it drives rst[k], which resets copy k of
-every triplicated set of the domain. An upset in one chain therefore resets
-one copy, which the other two rewrite on the next clock. The vote of the
+set asynchronously by copy k of the source register of its domain and
+released on the second clock edge of its domain after that copy clears,
+and it drives rst[k], which resets copy k of every triplicated set of the
+domain. An upset in one chain or one source copy therefore resets one
+copy, which the other two rewrite on the next clock. The vote of the
 three chains, registered once, is srst, the synchronous reset of the
 unprotected registers of the domain. The reset sources of each domain are
 given in the following table.
@@ -80,6 +81,20 @@ The sys domain holds the register bus, the reset sequencers, the clock
 monitors and the port sequencers. It is the core clock without the
 register-requested core reset, so the register bus keeps its configuration
 and can always be reached.
+
+The sources of a domain are joined in a source register in core_clk
+(module ``reset_source``, instances named ``<domain>_source_tmr``), whose
+three copies have no voter. Copy k is loaded in every cycle from copy k of
+the next state of the reset sequencer of its domain, and for rx[n] also of
+the port sequencer, so it changes on the same edge as their state. The sys
+source register is loaded with zero. Each source register is set
+asynchronously while PLL A (mem, tx) or PLL B (sys, core, rx[n]) is not
+locked and follows its input again from the first core_clk edge after the
+lock, so the sys and core domains leave reset on the third core_clk edge
+after PLL B locks. Every asynchronous set of a chain is therefore driven by
+a flip-flop. A decode of the voted state is not used, because state bits
+that change together reach it through separate voters, and the step from
+PENDING (001) to QUIESCE (010) could then pass through RESET (011).
 
 3.2 Single-domain reset
 -----------------------
@@ -460,8 +475,8 @@ Gray, one per counter)         tx_clk
 SRAM counters (4-bit Gray)     mem_clk     core_clk    two registers, Gray coded
 reset chain sources            core_clk    every       reset_sync, asynchronous
                                                        assertion only
-PLL lock                       PLL         every       reset_sync, asynchronous
-                                                       assertion only
+PLL lock                       PLL         core_clk    reset source register,
+                                                       asynchronous assertion only
 MDIO input                     pin         core_clk    two registers
 SRAM delay request, load, up   core_clk    mem_clk     tmr_sync, four-phase handshake
 SRAM delay done, limit flag    mem_clk     core_clk    tmr_sync
@@ -490,9 +505,10 @@ spaces one scrub read wrongly.
 pins in Verilator with seven independent clocks. It checks the SPI budget of
 section 6 at 16 MHz against a random SCK phase and shows the check failing
 at 40 MHz, the upset of one reset chain masked and two chains not, the mem
-reset sequence order, the isolation, PHY reset retry at 25 MHz and rejoin of
-one port while the others stay up, and the keyed reload with the SRAM parked
-before reload_n falls. The same bench checks that each SRAM_DELAY write
+reset sequence order with every mem chain set on the edge that enters
+RESET and held for one pass, the isolation, PHY reset retry at 25 MHz and
+rejoin of one port while the others stay up, and the keyed reload with
+the SRAM parked before reload_n falls. The same bench checks that each SRAM_DELAY write
 gives exactly one MOVE or LOADN pulse of one mem_clk cycle, with DIRECTION
 steady across it, and that the limit flag reads back at tap 127. The SRAM
 timing of section 7 is checked by no run, except the sram_dq[71] paths,
