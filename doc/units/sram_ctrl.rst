@@ -183,12 +183,6 @@ phase advances in the cycle after its read or write-back was issued.
 With no command in the way, scrub reads are exactly
 ``cfg_scrub_interval`` cycles apart.
 
-The error flags of a scrub read are known ten cycles after it issues, and
-the phase passes through idle to the next read in two more, so reads
-cannot come closer than 12 cycles. A write-back adds two cycles, which
-makes the least spacing 14 after a corrected word. Any smaller nonzero
-interval gives that spacing.
-
 While the read is in the SRAM pipeline, every write issued to the same
 address sets a dirty flag. The address compare is registered, so a write
 sets the flag two cycles after it is issued, and a write-back is never
@@ -200,6 +194,12 @@ the dirty flag is set. Then the address advances, wrapping from 0xFFFFF to
 issues while the interval is 0 leaves the timer run out, so the scrubber
 starts again as soon as a nonzero interval arrives. One pass at
 the reset value of 255 takes 1M x 255 / 150 MHz = 1.78 s.
+
+The error flags of a scrub read are known ten cycles after it issues, and
+the phase passes through idle to the next read in two more, so reads
+cannot come closer than 12 cycles. A write-back adds two cycles, which
+makes the least spacing 14 after a corrected word. Any smaller nonzero
+interval gives that spacing.
 
 6 Configuration and statistics
 ==============================
