@@ -504,12 +504,13 @@ spaces one scrub read wrongly.
 ``tests/cases/unit_top`` runs the reset controller, register bus and SRAM
 pins in Verilator with seven independent clocks. It checks the SPI budget of
 section 6 at 16 MHz against a random SCK phase and shows the check failing
-at 40 MHz, the upset of one reset chain masked and two chains not, the mem
-reset sequence order with every mem chain set on the edge that enters
-RESET and held for one pass, the isolation, PHY reset retry at 25 MHz and
-rejoin of one port while the others stay up, and the keyed reload with
-the SRAM parked before reload_n falls. The same bench checks that each SRAM_DELAY write
-gives exactly one MOVE or LOADN pulse of one mem_clk cycle, with DIRECTION
-steady across it, and that the limit flag reads back at tap 127. The SRAM
+at 40 MHz, the upset of one reset chain or one copy of the mem source
+register masked and of two chains not, the mem reset sequence order with
+every mem chain set on the edge that enters RESET and held for one pass,
+the isolation, PHY reset retry at 25 MHz and rejoin of one port while the
+others stay up, and the keyed reload with the SRAM parked before reload_n
+falls. The same bench checks that each SRAM_DELAY write gives exactly one
+MOVE or LOADN pulse of one mem_clk cycle, with DIRECTION steady across it,
+and that the limit flag reads back at tap 127. The SRAM
 timing of section 7 is checked by no run, except the sram_dq[71] paths,
 which the pin-level check of that section reads from routed designs.

@@ -40,6 +40,7 @@ log_lost_once|log_arbiter.sv|s/    lost_count <= lost_count + 32'(lost_sum);/   
 log_shown_live|regbus.sv|s/if (!scrub_pipe\[LOG_LATENCY-1\]) begin/if (1'b1) begin/
 delay_readback|regbus.sv|s/sram_delay_limit, 1'b0, control_v\[0\]\[29\], 1'b0}/sram_delay_limit, control_v[0][29], 2'd0}/
 shared_chain|reset_ctrl.sv|s/reset_sync_copy c1 (.clk, .source(source\[1\]), .rst(rst\[1\]));/reset_sync_copy c1 (.clk, .source(source[1]), .rst());\n  assign rst[1] = rst[0];/
+shared_source|reset_ctrl.sv|s/reset_source_copy c2 (.clk, .locked, .d(d\[2\]), .q(q\[2\]));/reset_source_copy c2 (.clk, .locked, .d(d[2]), .q());\n  assign q[2] = q[0];/
 LIST
 
 # The DELAYF default against the read capture window

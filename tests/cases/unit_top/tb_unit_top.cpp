@@ -287,6 +287,19 @@ void test_upset() {
   watcher = nullptr;
   expect(pulses > 0 && wrong == 0, "mem chain 2 upset reached other chains or never pulsed");
 
+  // One copy of the mem source register, rewritten on the next core edge
+  pulses = 0;
+  wrong  = 0;
+  watcher = [&] {
+    if (dut->mem_rst & 0x1) pulses++;
+    if (dut->mem_rst & 0x6) wrong++;
+  };
+  root->unit_top_dut__DOT__resets__DOT__mem_source_tmr__DOT__c0__DOT__state = 1;
+  dut->eval();
+  core_cycles(4);
+  watcher = nullptr;
+  expect(pulses > 0 && wrong == 0, "mem source copy 0 upset reached other chains or never pulsed");
+
   // Two chains at once are not masked, which shows the check can fail
   root->unit_top_dut__DOT__resets__DOT__sys_rst_tmr__DOT__c0__DOT__state = 1;
   root->unit_top_dut__DOT__resets__DOT__sys_rst_tmr__DOT__c1__DOT__state = 1;
