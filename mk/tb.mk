@@ -135,5 +135,7 @@ tb-4state:
 	  $(TB_4S_DIR)/fabric_top_rtl.v
 	vvp -n $(TB_4S_DIR)/sim.vvp > $(TB_4S_DIR)/run.log; tail -4 $(TB_4S_DIR)/run.log
 	grep -q "^PASS tb-4state" $(TB_4S_DIR)/run.log
-	vvp -n $(TB_4S_DIR)/sim.vvp +plant > $(TB_4S_DIR)/plant.log; tail -2 $(TB_4S_DIR)/plant.log
-	grep -q "^FAIL tb-4state" $(TB_4S_DIR)/plant.log
+	for output in sram_ce_n reload_n; do \
+	  vvp -n $(TB_4S_DIR)/sim.vvp +plant=$$output > $(TB_4S_DIR)/plant_$$output.log; \
+	  echo "plant $$output:"; tail -2 $(TB_4S_DIR)/plant_$$output.log; \
+	  grep -q "^FAIL tb-4state" $(TB_4S_DIR)/plant_$$output.log || exit 1; done

@@ -37,18 +37,30 @@ module tb_4state;
   //  Listed control outputs
   // ===================================================================
 
-  wire [23:0] control = {sram_clk, sram_ce_n, sram_we_n, sram_adv_n, sram_oe_n, flash_cs_n,
-                         phy_txc, phy_tx_ctl, phy_mdc, phy_rst_n, irq_n, reload_n === 1'b0};
+  wire [22:0] control = {sram_clk, sram_ce_n, sram_we_n, sram_adv_n, sram_oe_n, flash_cs_n,
+                         phy_txc, phy_tx_ctl, phy_mdc, phy_rst_n, irq_n};
 
-  integer checks = 0, unknown = 0;
-  time    settle;
+  // reload_n is driven low or released, so Z is legal there and only X
+  // counts as unknown
+  wire reload_unknown = reload_n === 1'bx;
 
-  // A forced unknown shows that the check can fail
+  integer         checks = 0, unknown = 0;
+  time            settle;
+  reg [8*16-1:0]  plant;
+
+  // A forced unknown on the named output shows that the check can fail
   initial
-    if ($test$plusargs("plant")) begin
+    if ($value$plusargs("plant=%s", plant)) begin
       #1;
       #(settle + 100000);
-      force sram_ce_n = 1'bx;
+      case (plant)
+        "sram_ce_n": force sram_ce_n = 1'bx;
+        "reload_n":  force reload_n = 1'bx;
+        default: begin
+          $display("ERROR tb-4state: no output %0s to plant", plant);
+          $finish;
+        end
+      endcase
     end
 
   initial begin
@@ -57,9 +69,10 @@ module tb_4state;
     repeat (1000) begin
       #11428;
       checks = checks + 1;
-      if (^control === 1'bx) begin
+      if (^control === 1'bx || reload_unknown) begin
         unknown = unknown + 1;
-        if (unknown <= 8) $display("FAIL %0t ps: unknown control output %b", $time, control);
+        if (unknown <= 8)
+          $display("FAIL %0t ps: unknown control output %b, reload_n %b", $time, control, reload_n);
       end
     end
     $display("%0d checks, %0d with an unknown control output", checks, unknown);
