@@ -37,6 +37,7 @@ Target                Command                                                   
 ``check-tmr``         ``flow/check_tmr.py``                                       ``synth/check_tmr.txt``
 ``check-tmr-reads``   ``flow/check_tmr.py --own-voters``                          ``synth/check_tmr_reads.txt``
 ``check-pins``        ``flow/check_pins.py``                                      ``synth/check_pins.txt``
+``check-resets``      ``flow/check_resets.py``                                    ``synth/check_resets.txt``
 ``depth``             ``flow/logic_depth.py``                                     ``synth/depth.txt``, ``depth.tsv``
 ``pnr-packonly``      ``nextpnr-ecp5 --pack-only``, ``flow/check_fit.py``, then   ``pnr/packonly/``
                       ``flow/plan_regions.py`` and ``flow/check_regions.py``
@@ -86,6 +87,11 @@ Check                          A pass shows                                    S
                                pin and one ``IO_TYPE`` whose voltage is the    in a 2.5 V bank, a ``FREQUENCY`` below its
                                bank VCCIO of ``flow/banks.tsv``, and every     target
                                input clock has its ``FREQUENCY``
+``check_resets.py``            the asynchronous set or reset of every reset    ``tests/cases/flow_resets_bad``, with one
+                               chain is driven by a flip-flop, a PLL lock or   chain set from a decoded state and one
+                               an input pin through wiring, buffers and        from a lock merged with a flip-flop, a
+                               inverters only (6.1)                            netlist with no chain, a netlist cut
+                                                                               short
 ``logic_depth.py``             every register-to-register cone of every        12 LUTs planted in front of a flip-flop
                                clock is within the level budget of its clock   of the stand-in, a flip-flop clocked
                                (7.1)                                           through a LUT, a netlist cut in half
@@ -270,6 +276,46 @@ mem (150 MHz) and core (87.5)  5.667
 
 Any other crossing fails. Inputs fed only from pins or constants are
 counted and not judged.
+
+6.1 Reset chain sources
+-----------------------
+
+A reset chain asserts its domain reset asynchronously, so any pulse on its
+set or reset input resets the domain, however short the pulse is. A
+decode of several register bits can pulse while those bits change
+together, and neither zero-delay simulation nor static timing shows it.
+``check_resets.py`` therefore judges the source of every chain in the
+synthesized netlist (``synth/fabric_top.json``), with the hierarchy
+flattened.
+
+A reset chain is found by its wiring, as in ``crossings.py``. It is two or
+more ``TRELLIS_FF`` stages with ``SRMODE`` ``ASYNC`` on one clock, each
+loading the output of the stage before it, the first loading a constant.
+On the engine these are the three copies of every ``reset_sync``. The
+asynchronous input (``LSR``) of every stage is traced back through the
+cells in the following table.
+
+======================================  ==========================================
+Cell reached                            Result
+======================================  ==========================================
+flip-flop or I/O register output        legal source
+``EHXPLLL`` ``LOCK``                    legal source
+top-level input pin                     legal source
+``LUT4`` whose output depends on one    followed to that input (buffer or
+input net only                          inverter)
+``TRELLIS_IO``, ``DCCA``, ``DELAYF``,   followed to its input
+``DELAYG``
+any other cell, a ``LUT4`` of two or    failure, with the cell and the registers,
+more nets, a constant, an undriven net  locks and pins in its cone
+======================================  ==========================================
+
+A function of one signal cannot pulse unless that signal does, which is
+why buffers and inverters are passed. A function of two legal sources
+fails, so a PLL lock merged with a sequencer output must be registered,
+or the merge moved ahead of a flip-flop that is itself set by the lock.
+The check lists every chain with its clock, its stage count and its
+source, and fails each chain that has a source other than the three legal
+ones. It also fails when the netlist holds no reset chain at all.
 
 7 Timing targets
 ================

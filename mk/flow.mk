@@ -21,7 +21,7 @@ keep_report = > $(1); status=$$?; cat $(1); exit $$status
 YOSYS_VERSION   := $(shell yosys -V 2>&1)
 NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1)
 
-.PHONY: lint synth check-tmr check-tmr-reads check-pins depth pnr pnr-seeds pnr-packonly check-regions \
+.PHONY: lint synth check-tmr check-tmr-reads check-pins check-resets depth pnr pnr-seeds pnr-packonly check-regions \
         crossings timing placement-png ooc pack release mutants mutants-synth mutants-rest
 
 # =====================================================================
@@ -61,6 +61,11 @@ check-pins: $(SYNTH_STAMP)
 	$(PYTHON) flow/check_pins.py $(NETLIST) --top $(FLOW_TOP) --lpf $(FLOW_LPF) \
 	  --banks flow/banks.tsv --clocks $(FLOW_CLOCKS) --iodb $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json \
 	  $(call keep_report,$(SYNTH_DIR)/check_pins.txt)
+
+# The asynchronous input of every reset chain must come from a
+# flip-flop, a PLL lock or a pin, never through logic that can glitch.
+check-resets: $(SYNTH_STAMP)
+	$(PYTHON) flow/check_resets.py $(NETLIST) --top $(FLOW_TOP) $(call keep_report,$(SYNTH_DIR)/check_resets.txt)
 
 # Every register-to-register cone deeper than its clock allows, with the
 # critical paths of a routed run as a cross-check when DEPTH_AGAINST
