@@ -66,6 +66,27 @@ check tmr_reads_crossed  1 $PYTHON flow/check_tmr.py "$OUT/cross/cross_copy.json
 check tmr_no_netlist     2 $PYTHON flow/check_tmr.py "$OUT/absent.json" --top flow_demo
 
 # ---------------------------------------------------------------------
+#  check_resets: chains set from a decoded state and from a merged
+#  source, a netlist without chains, a cut netlist
+# ---------------------------------------------------------------------
+
+RESET_SRC="rtl/ecp5_cells.sv rtl/pll_b.sv $CASES/flow_resets_bad/reset_sources.sv"
+for top in sources_good sources_bad; do
+  mkdir -p "$OUT/$top"
+  TMPDIR=/tmp FLOW_TOP=$top FLOW_SYNTH_DIR=$OUT/$top FLOW_SRC="$RESET_SRC" \
+    yosys -q -l "$OUT/$top/synth.log" -c flow/synth.tcl
+done
+check resets_demo        0 $PYTHON flow/check_resets.py "$DEMO/synth/flow_demo.json" --top flow_demo
+check resets_good        0 $PYTHON flow/check_resets.py "$OUT/sources_good/sources_good.json" --top sources_good
+check resets_bad         1 $PYTHON flow/check_resets.py "$OUT/sources_bad/sources_bad.json" --top sources_bad
+sed -n 's/^check_resets: FAIL \([a-z_]*\): .*/\1/p' "$OUT/resets_bad.log" > "$OUT/resets_bad_chains.txt"
+check resets_bad_listed  0 diff $CASES/flow_resets_bad/failing_chains.txt "$OUT/resets_bad_chains.txt"
+check resets_no_chain    1 $PYTHON flow/check_resets.py "$OUT/cross/cross_copy.json" --top cross_copy
+head -c 4000 "$DEMO/synth/flow_demo.json" > "$OUT/cut.json"
+check resets_cut         2 $PYTHON flow/check_resets.py "$OUT/cut.json" --top flow_demo
+check resets_cut_stated  0 grep -q "^check_resets: FAIL cannot run" "$OUT/resets_cut.log"
+
+# ---------------------------------------------------------------------
 #  check_pins: missing I/O standard, wrong bank voltage, wrong clock,
 #  I/O logic on a pin without it
 # ---------------------------------------------------------------------
