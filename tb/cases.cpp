@@ -1532,6 +1532,10 @@ int run_case(const Config& config, const std::string& plant) {
     failures = reload(h);
   else if (scenario == "spi")
     failures = spi_sweep(h);
+  else if (scenario == "age_limit")
+    failures = age_limit(h);
+  else if (scenario == "scrub")
+    failures = scrub_interval(h);
   else
     throw std::runtime_error("unknown scenario " + scenario);
   h.config.check_used();

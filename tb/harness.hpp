@@ -193,11 +193,12 @@ class Sram {
 
   fabric::MemoryImage memory;
   std::function<void(uint32_t addr, const Word72& word)> on_write;
+  std::function<void(uint64_t cycle, uint32_t addr, bool write)> on_command;   // at each ADV/LD# load
 
   bool     clock_stopped = false;               // configuration in progress
   bool     oe_pullup     = true;
   bool     in_reload     = false;
-  uint64_t reads = 0, writes = 0, burst_steps = 0;
+  uint64_t cycles = 0, reads = 0, writes = 0, burst_steps = 0;
   uint64_t contention = 0, undriven_writes = 0, shared_line_drive = 0;
 
  private:
@@ -461,5 +462,7 @@ class Harness {
 
 // Case bodies, selected by the scenario key
 int run_case(const Config& config, const std::string& plant);
+int age_limit(Harness& h);
+int scrub_interval(Harness& h);
 
 }  // namespace tb

@@ -18,6 +18,7 @@ Sram::Sram(uint64_t seed) : rng_(seed ^ 0x5A5A5A5Aull) { memory.fill(seed); }
 void Sram::rising_edge(Harness& h) {
   if (clock_stopped) return;
   Vfabric_top* top = h.top;
+  cycles++;
 
   // Data phase of the cycle taken two edges ago
   Op done = stage_[1];
@@ -51,6 +52,7 @@ void Sram::rising_edge(Harness& h) {
       op           = Op{true, !top->sram_we_n, addr};
       burst_addr_  = addr;
       burst_write_ = op.write;
+      if (on_command) on_command(cycles, addr, op.write);
     }
   } else if (burst_valid_) {
     burst_addr_ = (burst_addr_ & ~3u) | ((burst_addr_ + 1) & 3u);
