@@ -178,13 +178,11 @@ int age_limit(Harness& h) {
 // =====================================================================
 
 // Reads must be exactly cfg_scrub_interval mem_clk cycles apart, or the
-// least spacing where that is smaller. Without a documented least
-// spacing a small value is judged on steady spacing and progress alone.
+// scrubber's least spacing where that is larger.
 int scrub_interval(Harness& h) {
   const Config& c = h.config;
   size_t      count    = size_t(c.integer("scrub_reads", 64));
   int64_t     least    = c.integer("scrub_least_spacing", 0);
-  bool        steady   = c.integer("scrub_steady_only", 0) != 0;
   std::string settings = c.text("scrub_settings", "");
 
   struct Read {
@@ -194,9 +192,11 @@ int scrub_interval(Harness& h) {
   std::vector<Read> reads;
   bool recording = false;
   uint64_t writes = 0;
+  // The self-test plant loses one read from the record
   h.sram->on_command = [&](uint64_t cycle, uint32_t addr, bool write) {
     if (write) writes++;
-    else if (recording) reads.push_back(Read{cycle, addr});
+    else if (recording && !(h.plant == "scrub_skip" && reads.size() == count / 2))
+      reads.push_back(Read{cycle, addr});
   };
 
   h.start();
@@ -238,12 +238,11 @@ int scrub_interval(Harness& h) {
         typical = entry.first;
         most = entry.second;
       }
-    bool ok = steady ? spacing.size() == 1 && typical >= interval : spacing.size() == 1 && typical == expected;
-    std::printf("%s scrub CFG6 = %u: spacing in mem_clk cycles%s over %zu reads, %s %llu, "
+    bool ok = spacing.size() == 1 && typical == expected;
+    std::printf("%s scrub CFG6 = %u: spacing in mem_clk cycles%s over %zu reads, expected %llu, "
                 "addresses 0x%05X to 0x%05X, %zu skipped, pass %.3f s\n",
                 ok && !skipped ? "PASS" : "FAIL", interval, seen.str().c_str(), reads.size(),
-                steady ? "steady, least spacing not documented, at least" : "expected",
-                (unsigned long long)(steady ? interval : expected), reads.front().addr, reads.back().addr, skipped,
+                (unsigned long long)expected, reads.front().addr, reads.back().addr, skipped,
                 double(typical) * double(MEMORY_WORDS) / 150e6);
     h.expect(ok, "scrub reads at CFG6 = " + std::to_string(interval) + " spaced" + seen.str());
     h.expect(skipped == 0, std::to_string(skipped) + " scrub reads out of address order");
