@@ -190,12 +190,13 @@ int scrub_interval(Harness& h) {
     uint32_t addr;
   };
   std::vector<Read> reads;
-  bool recording = false;
+  bool     recording = false;
+  size_t   heard = 0;
   uint64_t writes = 0;
   // The self-test plant loses one read from the record
   h.sram->on_command = [&](uint64_t cycle, uint32_t addr, bool write) {
     if (write) writes++;
-    else if (recording && !(h.plant == "scrub_skip" && reads.size() == count / 2))
+    else if (recording && !(h.plant == "scrub_skip" && heard++ == count / 2))
       reads.push_back(Read{cycle, addr});
   };
 
@@ -216,6 +217,7 @@ int scrub_interval(Harness& h) {
     // The first two reads may still follow the old value or a torn CFG6
     // crossing, so the spacing is taken from the third read on.
     reads.clear();
+    heard = 0;
     recording = true;
     double span = double(count + 4) * double(std::max<uint32_t>(interval, 16) + 8) * MEM_PERIOD;
     h.run_until([&] { return reads.size() >= count + 3; }, span + 50 * US, "the scrub reads");
