@@ -1496,6 +1496,10 @@ int fault_sweep(const Config& config, const std::string& plant) {
 //  Dispatch
 // =====================================================================
 
+// Engine cases in cases_engine.cpp
+int age_limit(Harness& h);
+int scrub_interval(Harness& h);
+
 int run_case(const Config& config, const std::string& plant) {
   std::string scenario = config.text("scenario", "traffic");
   config.integer("ci", 1);

@@ -462,7 +462,5 @@ class Harness {
 
 // Case bodies, selected by the scenario key
 int run_case(const Config& config, const std::string& plant);
-int age_limit(Harness& h);
-int scrub_interval(Harness& h);
 
 }  // namespace tb
