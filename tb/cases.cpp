@@ -1496,6 +1496,10 @@ int fault_sweep(const Config& config, const std::string& plant) {
 //  Dispatch
 // =====================================================================
 
+// Engine cases in cases_engine.cpp
+int age_limit(Harness& h);
+int scrub_interval(Harness& h);
+
 int run_case(const Config& config, const std::string& plant) {
   std::string scenario = config.text("scenario", "traffic");
   config.integer("ci", 1);
@@ -1532,6 +1536,10 @@ int run_case(const Config& config, const std::string& plant) {
     failures = reload(h);
   else if (scenario == "spi")
     failures = spi_sweep(h);
+  else if (scenario == "age_limit")
+    failures = age_limit(h);
+  else if (scenario == "scrub")
+    failures = scrub_interval(h);
   else
     throw std::runtime_error("unknown scenario " + scenario);
   h.config.check_used();
