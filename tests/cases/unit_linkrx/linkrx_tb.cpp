@@ -561,6 +561,70 @@ static void test_bad_descriptor(Bench& b) {
   b.expect_naks({});
 }
 
+// Frame at R whose payload_words breaks the length rule, then the real
+// frame R. The illegal one must be dropped as a bad link header with no
+// trace in the window, the headers or the queues.
+static void expect_header_drop(Bench& b, const Frame& illegal) {
+  auto frames = sequence(0, 2);
+  b.push(stored(frames[0]));
+  b.settle();
+  Frame bad = illegal;
+  bad.link.hdr0.seq = 1;
+  b.push(stored(bad));
+  b.settle();
+  b.expect_equal("stat_bad_header", b.top->stat_bad_header, 1);
+  b.expect_equal("rx_ack", b.top->rx_ack, 1);
+  b.expect_equal("headers", b.headers.size(), 1);
+  b.expect_equal("stat_accepted", b.top->stat_accepted, 1);
+
+  b.push(stored(frames[1]));
+  b.settle();
+  b.expect_equal("rx_ack", b.top->rx_ack, 2);
+  b.expect_equal("stat_accepted", b.top->stat_accepted, 2);
+  b.expect_equal("dups", b.dups, 0);
+  b.expect_delivery(frames);
+  b.expect_naks({});
+}
+
+static void test_payload_zero(Bench& b) {
+  expect_header_drop(b, data_frame(1, 1, {}));
+}
+
+static void test_payload_one(Bench& b) {
+  Frame one = data_frame(1, 1, {});
+  one.link.payload.push_back(rng());
+  one.link.hdr0.payload_words = 1;
+  expect_header_drop(b, one);
+}
+
+// A WR of two words in a 56-byte frame, where 48 bytes are required
+static void test_payload_padded(Bench& b) {
+  Frame padded = data_frame(1, 1, {write_txn(2)});
+  padded.link.payload.push_back(0);
+  padded.link.hdr0.payload_words = 4;
+  expect_header_drop(b, padded);
+}
+
+// Smallest DATA frame (one RD, 46 bytes) and largest (190 words, 1,536 bytes)
+static void test_legal_bounds(Bench& b) {
+  TxnHdr0 read;
+  read.cmd  = CMD_RD;
+  read.addr = uint32_t(rng()) & ADDR_MASK;
+  Txn smallest;
+  smallest.hdr0 = read.pack();
+  smallest.hdr1 = TxnHdr1{}.pack();
+  std::vector<Frame> frames = {data_frame(0, 1, {smallest}),
+                               data_frame(1, 1, {write_txn(MAX_BURST), write_txn(58)})};
+  b.expect_equal("smallest payload", frames[0].link.hdr0.payload_words, TXN_HDR_WORDS);
+  b.expect_equal("largest payload", frames[1].link.hdr0.payload_words, MAX_PAYLOAD);
+  for (auto& f : frames) b.push(stored(f));
+  b.settle();
+  b.expect_equal("rx_ack", b.top->rx_ack, 2);
+  b.expect_equal("stat_accepted", b.top->stat_accepted, 2);
+  b.expect_equal("stat_bad_header", b.top->stat_bad_header, 0);
+  b.expect_delivery(frames);
+}
+
 // E = 16, frame 16 lost, 17 to 20 held. The replay of 16 arrives with a
 // sequence bit flipped to read 17 and a bad FCS, then a good frame that
 // claims the held slot 17.
@@ -832,6 +896,8 @@ int main(int argc, char** argv) {
     {"flush", test_flush},       {"epoch_window", test_epoch_window},
     {"queue_double", test_queue_double},
     {"length_ecc", test_length_ecc},
+    {"payload_zero", test_payload_zero}, {"payload_one", test_payload_one},
+    {"payload_padded", test_payload_padded}, {"legal_bounds", test_legal_bounds},
   };
 
   int failed = 0, ran = 0;
