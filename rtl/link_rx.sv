@@ -89,7 +89,9 @@ module link_rx
     phase_e      phase;
     drop_e       drop;
     logic [7:0]  left;              // frame words still to come
-    logic [8:0]  room;              // payload words the frame can hold, signed
+    logic [7:0]  implied;           // payload words the byte count gives
+    logic        minimum;           // 46 bytes, up to 3 payload words
+    logic        exact;             // 16 + 8 x implied bytes, at most 1,536
     logic [4:0]  seq;               // low bits of the sequence
     logic [7:0]  unwritten;         // payload words still to write
     logic [3:0]  ftype;
@@ -203,7 +205,7 @@ module link_rx
       logic [7:0] distance;
       logic [8:0] stored;
       verdict_e   verdict;
-      logic       fits, good, last;
+      logic       sized, fits, good, last;
 
       f = field_v[k];
       p = parse_v[k];
@@ -218,14 +220,13 @@ module link_rx
       else if (distance[7])       verdict = V_BELOW;
       else                        verdict = V_AHEAD;
 
-      // The stored words must be (bytes + 11) div 8. Once that holds,
-      // the payload can take the stored words less three and less one
-      // more if bytes 2:0 are 5 or above. That room is formed at the
-      // descriptor, so the payload test at link header word 0 is one
-      // compare, and the bytes are not kept.
+      // The byte count must be max(46, 16 + 8 x payload_words). It is
+      // sorted at the descriptor into a 46-byte frame or an exact length
+      // with its payload count, so the test at link header word 0 is one
+      // equality and the bytes are not kept.
       stored = 9'((12'(f.low) + 12'd11) >> 3);
-      fits   = f.payload <= 8'(MAX_PAYLOAD) && !p.room[8] && f.payload <= p.room[7:0] &&
-               (f.low[3:0] == FT_DATA || f.payload == 8'd0);
+      sized  = f.low[3:0] == FT_DATA ? f.payload[7:1] != 7'd0 : f.payload == 8'd0;
+      fits   = sized && (p.minimum ? f.payload[7:2] == 6'd0 : p.exact && f.payload == p.implied);
       good   = p.drop == DROP_NONE && !f.uncorrectable;
       last   = p.unwritten == 8'd1;
 
@@ -234,9 +235,11 @@ module link_rx
 
         unique case (p.phase)
           P_DESC: begin
-            n.left  = f.high;
-            n.room  = 9'(f.high) - 9'd3 - 9'(f.low[2:0] >= 3'd5);
-            n.write = 1'b0;
+            n.left    = f.high;
+            n.implied = f.low[10:3] - 8'd2;
+            n.minimum = f.low == 11'(MIN_LINK_BYTES);
+            n.exact   = f.low[2:0] == 3'd0 && f.low <= 11'(8 * SLOT_WORDS);
+            n.write   = 1'b0;
             if      (f.uncorrectable)                n.drop = DROP_ECC;
             else if (!f.flags[0])                    n.drop = DROP_FCS;
             else if (f.flags[1])                     n.drop = DROP_LENGTH;
