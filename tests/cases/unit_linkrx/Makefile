@@ -21,7 +21,8 @@ VERILATOR := verilator --cc --exe --build -j 3 --public-flat-rw -Wno-fatal -Wno-
 PLANTS := inorder:data split:release gap_nak:nak dr03:rx_ack stall:stat_stall \
           bad_descriptor:stat_fcs ecc:stat_ecc_single epoch_window:stat_wrong_epoch \
           duplicate:dups flush:heads_after_flush inorder:copy_time split:data_timing \
-          queue_double:stat_discard length_ecc:stat_ecc_double
+          queue_double:stat_discard length_ecc:stat_ecc_double payload_padded:stat_bad_header \
+          length_sweep:sweep
 
 .PHONY: all test plants mutants lint ooc ooc-heap port
 all: lint test port plants mutants

@@ -2,6 +2,7 @@
 //  linkrx_tb.cpp   Sanity bench for link_rx and sorter
 // =====================================================================
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -16,6 +17,7 @@
 #include "Vtb_linkrx.h"
 #include "Vtb_linkrx___024root.h"
 
+#include "crc32.hpp"
 #include "ethernet.hpp"
 #include "formats.hpp"
 #include "secded.hpp"
@@ -143,6 +145,21 @@ static std::vector<Word72> stored(const Frame& f, Damage damage = Damage::none) 
   std::vector<Word72> out;
   out.push_back(secded_encode(mac.desc.pack()));
   for (uint64_t w : mac.words) out.push_back(secded_encode(w));
+  return out;
+}
+
+// Ethernet frame with a good FCS whose link frame is cut or zero-padded
+// to the given byte count, whatever its payload_words says
+static Bytes sized_frame(const LinkFrame& f, size_t link_length) {
+  Bytes out(DEST_MAC.begin(), DEST_MAC.end());
+  out.insert(out.end(), SRC_MAC.begin(), SRC_MAC.end());
+  out.push_back(uint8_t(ETHERTYPE >> 8));
+  out.push_back(uint8_t(ETHERTYPE & 0xFF));
+  Bytes body = link_bytes(f);
+  body.resize(link_length, 0);
+  out.insert(out.end(), body.begin(), body.end());
+  uint32_t fcs = crc32(out.data(), out.size());
+  for (int i = 0; i < 4; i++) out.push_back(uint8_t(fcs >> (8 * i)));
   return out;
 }
 
@@ -625,6 +642,61 @@ static void test_legal_bounds(Bench& b) {
   b.expect_delivery(frames);
 }
 
+// Every frame type against payload_words 0 to 191 and 255, each with byte
+// counts around its legal length. The verdict of link_rx on each frame
+// must be that of link_receive. DATA frames carry a foreign epoch, so a
+// good one raises rx_hdr_valid and writes nothing.
+static void test_length_sweep(Bench& b) {
+  std::vector<int> counts;
+  for (int p = 0; p <= 191; p++) counts.push_back(p);
+  counts.push_back(255);
+
+  int frames = 0, legal = 0, mismatches = 0;
+  for (uint8_t ftype = FT_DATA; ftype <= FT_INIT_ACK; ftype++)
+    for (int p : counts) {
+      int length = std::max(MIN_FRAME - ETH_HDR, MIN_LINK_BYTES + 8 * p);
+      std::vector<int> sizes;
+      for (int s : {46, 47, 48, length - 8, length - 1, length, length + 1, length + 8})
+        if (s >= MIN_FRAME - ETH_HDR && s <= MAX_LINK_BYTES + 8 &&
+            std::find(sizes.begin(), sizes.end(), s) == sizes.end())
+          sizes.push_back(s);
+
+      for (int s : sizes) {
+        LinkFrame f;
+        f.hdr0.ftype         = ftype;
+        f.hdr0.epoch         = 2;
+        f.hdr0.payload_words = uint8_t(p);
+        MacResult mac  = mac_receive(sized_frame(f, size_t(s)), false);
+        LinkCheck want = link_receive(mac).check;
+
+        size_t   headers = b.headers.size();
+        uint64_t bad     = b.top->stat_bad_header;
+        uint64_t length_errors = b.top->stat_length;
+        std::vector<Word72> words = {secded_encode(mac.desc.pack())};
+        for (uint64_t w : mac.words) words.push_back(secded_encode(w));
+        b.push(words);
+        b.settle();
+
+        LinkCheck got = LinkCheck::fcs;
+        if (b.headers.size() == headers + 1)                 got = LinkCheck::ok;
+        else if (b.top->stat_bad_header == bad + 1)          got = LinkCheck::bad_payload_length;
+        else if (b.top->stat_length == length_errors + 1)    got = LinkCheck::length;
+        if (want == LinkCheck::bad_type) want = LinkCheck::bad_payload_length;
+        if (b.plant == "sweep" && ftype == FT_DATA && p == 2 && s == 46) want = LinkCheck::length;
+
+        frames++;
+        legal += want == LinkCheck::ok;
+        if (got != want && mismatches++ < 8)
+          std::printf("  ftype %u, payload_words %d, %d bytes: link_rx %s, model %s\n", ftype, p, s,
+                      link_check_name(got), link_check_name(want));
+      }
+    }
+  std::printf("  %d frames, %d legal, %d verdicts differ from the model\n", frames, legal, mismatches);
+  b.expect_equal("verdicts differing", mismatches, 0);
+  b.expect_equal("rx_ack", b.top->rx_ack, 0);
+  b.expect_equal("stat_accepted", b.top->stat_accepted, 0);
+}
+
 // E = 16, frame 16 lost, 17 to 20 held. The replay of 16 arrives with a
 // sequence bit flipped to read 17 and a bad FCS, then a good frame that
 // claims the held slot 17.
@@ -898,6 +970,7 @@ int main(int argc, char** argv) {
     {"length_ecc", test_length_ecc},
     {"payload_zero", test_payload_zero}, {"payload_one", test_payload_one},
     {"payload_padded", test_payload_padded}, {"legal_bounds", test_legal_bounds},
+    {"length_sweep", test_length_sweep},
   };
 
   int failed = 0, ran = 0;
