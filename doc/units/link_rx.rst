@@ -88,8 +88,9 @@ Order  Check                                                     Counted in
        (bytes + 11) div 8
 6      link header word 0 has an uncorrectable error             ``stat_ecc_double``
 7      ftype above 3                                             ``stat_bad_header``
-8      payload_words above 190, 16 + 8 payload_words above       ``stat_bad_header``
-       bytes, or a payload in a frame that is not DATA
+8      payload_words outside 2 to 190 in a DATA frame or not     ``stat_bad_header``
+       zero in another frame, or bytes not equal to
+       max(46, 16 + 8 payload_words)
 9      link header word 1 has an uncorrectable error             ``stat_ecc_double``
 =====  ========================================================  ==================
 
@@ -135,7 +136,7 @@ which it requests one nak more than section 3.2 is described there.
 
 The commit flag of a slot is set in the cycle in which its last payload
 word is written, so the sorter cannot read the slot before the write is
-complete. A DATA frame with no payload commits a slot of zero words.
+complete.
 
 5 Restart, flush and INIT
 =========================
@@ -225,20 +226,22 @@ Set                 Bits   Contents
 ==================  =====  ======================================================
 ``pop_tmr``         1      stage 1 valid
 ``field_tmr``       32     decoded fields of the word in stage 2
-``parse_tmr``       55     parser phase, drop reason, frame counters, payload
-                           room, payload words to write and position,
-                           sequence bits 4:0
+``parse_tmr``       56     parser phase, drop reason, frame counters, payload
+                           length implied by the byte count, payload words to
+                           write and position, sequence bits 4:0
 ``window_tmr``      38     R, E, H modulo 32, nak flag, commit flags
 ==================  =====  ======================================================
 
 The word count of the descriptor is checked against its byte count at the
-descriptor. Once that holds, the payload can take the word count less
-three, and less one more if bytes 2:0 are 5 or above. That room is formed
-at the descriptor as a signed 9-bit value, so the payload check at link
-header word 0 is a single compare and the byte count is not kept. The
-payload position counts up over the body for the slot address, while a
-second count of the payload words still to write counts down from the
-payload length, and the slot is committed when it reaches its last word.
+descriptor. The byte count is also sorted there into the 46-byte minimum
+frame, an exact length of 16 + 8 n bytes (n = bytes div 8 - 2, at most
+1,536 bytes), or neither, and n is registered. The length check at link
+header word 0 is then an 8-bit equality of payload_words with n, or for a
+minimum frame a test that payload_words is below 4, so the byte count is
+not kept. The payload position counts up over the body for the slot
+address, while a second count of the payload words still to write counts
+down from the payload length, and the slot is committed when it reaches
+its last word.
 E and H lie between R and R + 16, so H and every window distance are kept
 in five bits. The payload length of each slot is held
 in the slot length store, 16 entries of 16 bits in distributed RAM
