@@ -220,10 +220,11 @@ module link_rx
       else if (distance[7])       verdict = V_BELOW;
       else                        verdict = V_AHEAD;
 
-      // The byte count must be max(46, 16 + 8 x payload_words). It is
-      // sorted at the descriptor into a 46-byte frame or an exact length
-      // with its payload count, so the test at link header word 0 is one
-      // equality and the bytes are not kept.
+      // The byte count must be max(46, 16 + 8 x payload_words), which
+      // also holds DATA to 190 payload words. It is sorted at the
+      // descriptor into a 46-byte frame or an exact length with its
+      // payload count, so the test at link header word 0 is one equality
+      // and the bytes are not kept.
       stored = 9'((12'(f.low) + 12'd11) >> 3);
       sized  = f.low[3:0] == FT_DATA ? f.payload[7:1] != 7'd0 : f.payload == 8'd0;
       fits   = sized && (p.minimum ? f.payload[7:2] == 6'd0 : p.exact && f.payload == p.implied);
