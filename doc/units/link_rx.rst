@@ -281,21 +281,33 @@ equivalents count a CCU2C as two and a TRELLIS_DPR16X4 as four, as
 =========================  ===========  ===========
 Item                       Previous     Current
 =========================  ===========  ===========
-LUT4                       1,924        2,070
-CCU2C                      57           48
+LUT4                       2,070        2,089
+CCU2C                      48           33
 TRELLIS_DPR16X4            4            4
-LUT4 equivalents           2,054        2,182
-TRELLIS_FF                 897          938
+LUT4 equivalents           2,182        2,171
+TRELLIS_FF                 938          941
 DP16KD                     12           12
 =========================  ===========  ===========
 
-The slot RAM is built from 1024 x 18 blocks in three banks. Together
-with the sorter, out of context at 117 MHz with the HeAP placer
-(``make ooc-heap SEED=n`` in ``tests/cases/unit_linkrx``), the unit
-reaches 123.52, 124.58 and 118.79 MHz on seeds 1 to 3, against 110.55,
-109.73 and 108.03 MHz for the previous version built again on the same
-tools, so the target is met. The registered length read, the payload
-room, the count of words still to write and the decoder and slot RAM kept
-as their own modules gave the gain in this unit, at the cost of 128 LUT4
-equivalents. The static placer did not converge on an earlier netlist and
+The slot RAM is built from 1024 x 18 blocks in three banks. The unit was
+placed and routed together with the sorter, out of context at 117 MHz
+with the HeAP placer (``make ooc-heap SEED=n`` in
+``tests/cases/unit_linkrx``). The results of both versions on the same
+tools are given in the following table.
+
+=====  ==============  ==============
+Seed   Previous (MHz)  Current (MHz)
+=====  ==============  ==============
+1      123.52          127.39
+2      124.58          117.79
+3      118.79          113.44
+4      119.03          123.03
+5      126.50          123.41
+6      117.70          122.37
+=====  ==============  ==============
+
+The current version meets the target on five of six seeds. Seed 3 misses
+it by 0.27 ns on the path from the parser phase register through seven
+LUTs to the write enable of a slot RAM block, and 7.00 ns of its 8.81 ns
+are routing. The static placer did not converge on an earlier netlist and
 was not run.
