@@ -88,8 +88,9 @@ Order  Check                                                     Counted in
        (bytes + 11) div 8
 6      link header word 0 has an uncorrectable error             ``stat_ecc_double``
 7      ftype above 3                                             ``stat_bad_header``
-8      payload_words above 190, 16 + 8 payload_words above       ``stat_bad_header``
-       bytes, or a payload in a frame that is not DATA
+8      payload_words outside 2 to 190 in a DATA frame or not     ``stat_bad_header``
+       zero in another frame, or bytes not equal to
+       max(46, 16 + 8 payload_words)
 9      link header word 1 has an uncorrectable error             ``stat_ecc_double``
 =====  ========================================================  ==================
 
@@ -135,7 +136,7 @@ which it requests one nak more than section 3.2 is described there.
 
 The commit flag of a slot is set in the cycle in which its last payload
 word is written, so the sorter cannot read the slot before the write is
-complete. A DATA frame with no payload commits a slot of zero words.
+complete.
 
 5 Restart, flush and INIT
 =========================
@@ -225,20 +226,22 @@ Set                 Bits   Contents
 ==================  =====  ======================================================
 ``pop_tmr``         1      stage 1 valid
 ``field_tmr``       32     decoded fields of the word in stage 2
-``parse_tmr``       55     parser phase, drop reason, frame counters, payload
-                           room, payload words to write and position,
-                           sequence bits 4:0
+``parse_tmr``       56     parser phase, drop reason, frame counters, payload
+                           length implied by the byte count, payload words to
+                           write and position, sequence bits 4:0
 ``window_tmr``      38     R, E, H modulo 32, nak flag, commit flags
 ==================  =====  ======================================================
 
 The word count of the descriptor is checked against its byte count at the
-descriptor. Once that holds, the payload can take the word count less
-three, and less one more if bytes 2:0 are 5 or above. That room is formed
-at the descriptor as a signed 9-bit value, so the payload check at link
-header word 0 is a single compare and the byte count is not kept. The
-payload position counts up over the body for the slot address, while a
-second count of the payload words still to write counts down from the
-payload length, and the slot is committed when it reaches its last word.
+descriptor. The byte count is also sorted there into the 46-byte minimum
+frame, an exact length of 16 + 8 n bytes (n = bytes div 8 - 2, at most
+1,536 bytes), or neither, and n is registered. The length check at link
+header word 0 is then an 8-bit equality of payload_words with n, or for a
+minimum frame a test that payload_words is below 4, so the byte count is
+not kept. The payload position counts up over the body for the slot
+address, while a second count of the payload words still to write counts
+down from the payload length, and the slot is committed when it reaches
+its last word.
 E and H lie between R and R + 16, so H and every window distance are kept
 in five bits. The payload length of each slot is held
 in the slot length store, 16 entries of 16 bits in distributed RAM
@@ -278,21 +281,33 @@ equivalents count a CCU2C as two and a TRELLIS_DPR16X4 as four, as
 =========================  ===========  ===========
 Item                       Previous     Current
 =========================  ===========  ===========
-LUT4                       1,924        2,070
-CCU2C                      57           48
+LUT4                       2,070        2,089
+CCU2C                      48           33
 TRELLIS_DPR16X4            4            4
-LUT4 equivalents           2,054        2,182
-TRELLIS_FF                 897          938
+LUT4 equivalents           2,182        2,171
+TRELLIS_FF                 938          941
 DP16KD                     12           12
 =========================  ===========  ===========
 
-The slot RAM is built from 1024 x 18 blocks in three banks. Together
-with the sorter, out of context at 117 MHz with the HeAP placer
-(``make ooc-heap SEED=n`` in ``tests/cases/unit_linkrx``), the unit
-reaches 123.52, 124.58 and 118.79 MHz on seeds 1 to 3, against 110.55,
-109.73 and 108.03 MHz for the previous version built again on the same
-tools, so the target is met. The registered length read, the payload
-room, the count of words still to write and the decoder and slot RAM kept
-as their own modules gave the gain in this unit, at the cost of 128 LUT4
-equivalents. The static placer did not converge on an earlier netlist and
+The slot RAM is built from 1024 x 18 blocks in three banks. The unit was
+placed and routed together with the sorter, out of context at 117 MHz
+with the HeAP placer (``make ooc-heap SEED=n`` in
+``tests/cases/unit_linkrx``). The results of both versions on the same
+tools are given in the following table.
+
+=====  ==============  ==============
+Seed   Previous (MHz)  Current (MHz)
+=====  ==============  ==============
+1      123.52          127.39
+2      124.58          117.79
+3      118.79          113.44
+4      119.03          123.03
+5      126.50          123.41
+6      117.70          122.37
+=====  ==============  ==============
+
+The current version meets the target on five of six seeds. Seed 3 misses
+it by 0.27 ns on the path from the parser phase register through seven
+LUTs to the write enable of a slot RAM block, and 7.00 ns of its 8.81 ns
+are routing. The static placer did not converge on an earlier netlist and
 was not run.

@@ -2,6 +2,7 @@
 //  linkrx_tb.cpp   Sanity bench for link_rx and sorter
 // =====================================================================
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -16,6 +17,7 @@
 #include "Vtb_linkrx.h"
 #include "Vtb_linkrx___024root.h"
 
+#include "crc32.hpp"
 #include "ethernet.hpp"
 #include "formats.hpp"
 #include "secded.hpp"
@@ -143,6 +145,21 @@ static std::vector<Word72> stored(const Frame& f, Damage damage = Damage::none) 
   std::vector<Word72> out;
   out.push_back(secded_encode(mac.desc.pack()));
   for (uint64_t w : mac.words) out.push_back(secded_encode(w));
+  return out;
+}
+
+// Ethernet frame with a good FCS whose link frame is cut or zero-padded
+// to the given byte count, whatever its payload_words says
+static Bytes sized_frame(const LinkFrame& f, size_t link_length) {
+  Bytes out(DEST_MAC.begin(), DEST_MAC.end());
+  out.insert(out.end(), SRC_MAC.begin(), SRC_MAC.end());
+  out.push_back(uint8_t(ETHERTYPE >> 8));
+  out.push_back(uint8_t(ETHERTYPE & 0xFF));
+  Bytes body = link_bytes(f);
+  body.resize(link_length, 0);
+  out.insert(out.end(), body.begin(), body.end());
+  uint32_t fcs = crc32(out.data(), out.size());
+  for (int i = 0; i < 4; i++) out.push_back(uint8_t(fcs >> (8 * i)));
   return out;
 }
 
@@ -561,6 +578,125 @@ static void test_bad_descriptor(Bench& b) {
   b.expect_naks({});
 }
 
+// Frame at R whose payload_words breaks the length rule, then the real
+// frame R. The illegal one must be dropped as a bad link header with no
+// trace in the window, the headers or the queues.
+static void expect_header_drop(Bench& b, const Frame& illegal) {
+  auto frames = sequence(0, 2);
+  b.push(stored(frames[0]));
+  b.settle();
+  Frame bad = illegal;
+  bad.link.hdr0.seq = 1;
+  b.push(stored(bad));
+  b.settle();
+  b.expect_equal("stat_bad_header", b.top->stat_bad_header, 1);
+  b.expect_equal("rx_ack", b.top->rx_ack, 1);
+  b.expect_equal("headers", b.headers.size(), 1);
+  b.expect_equal("stat_accepted", b.top->stat_accepted, 1);
+
+  b.push(stored(frames[1]));
+  b.settle();
+  b.expect_equal("rx_ack", b.top->rx_ack, 2);
+  b.expect_equal("stat_accepted", b.top->stat_accepted, 2);
+  b.expect_equal("dups", b.dups, 0);
+  b.expect_delivery(frames);
+  b.expect_naks({});
+}
+
+static void test_payload_zero(Bench& b) {
+  expect_header_drop(b, data_frame(1, 1, {}));
+}
+
+static void test_payload_one(Bench& b) {
+  Frame one = data_frame(1, 1, {});
+  one.link.payload.push_back(rng());
+  one.link.hdr0.payload_words = 1;
+  expect_header_drop(b, one);
+}
+
+// A WR of two words in a 56-byte frame, where 48 bytes are required
+static void test_payload_padded(Bench& b) {
+  Frame padded = data_frame(1, 1, {write_txn(2)});
+  padded.link.payload.push_back(0);
+  padded.link.hdr0.payload_words = 4;
+  expect_header_drop(b, padded);
+}
+
+// Smallest DATA frame (one RD, 46 bytes) and largest (190 words, 1,536 bytes)
+static void test_legal_bounds(Bench& b) {
+  TxnHdr0 read;
+  read.cmd  = CMD_RD;
+  read.addr = uint32_t(rng()) & ADDR_MASK;
+  Txn smallest;
+  smallest.hdr0 = read.pack();
+  smallest.hdr1 = TxnHdr1{}.pack();
+  std::vector<Frame> frames = {data_frame(0, 1, {smallest}),
+                               data_frame(1, 1, {write_txn(MAX_BURST), write_txn(58)})};
+  b.expect_equal("smallest payload", frames[0].link.hdr0.payload_words, TXN_HDR_WORDS);
+  b.expect_equal("largest payload", frames[1].link.hdr0.payload_words, MAX_PAYLOAD);
+  for (auto& f : frames) b.push(stored(f));
+  b.settle();
+  b.expect_equal("rx_ack", b.top->rx_ack, 2);
+  b.expect_equal("stat_accepted", b.top->stat_accepted, 2);
+  b.expect_equal("stat_bad_header", b.top->stat_bad_header, 0);
+  b.expect_delivery(frames);
+}
+
+// Every frame type against payload_words 0 to 191 and 255, each with byte
+// counts around its legal length. The verdict of link_rx on each frame
+// must be that of link_receive. DATA frames carry a foreign epoch, so a
+// good one raises rx_hdr_valid and writes nothing.
+static void test_length_sweep(Bench& b) {
+  std::vector<int> counts;
+  for (int p = 0; p <= 191; p++) counts.push_back(p);
+  counts.push_back(255);
+
+  int frames = 0, legal = 0, mismatches = 0;
+  for (uint8_t ftype = FT_DATA; ftype <= FT_INIT_ACK; ftype++)
+    for (int p : counts) {
+      int length = std::max(MIN_FRAME - ETH_HDR, MIN_LINK_BYTES + 8 * p);
+      std::vector<int> sizes;
+      for (int s : {46, 47, 48, length - 8, length - 1, length, length + 1, length + 8})
+        if (s >= MIN_FRAME - ETH_HDR && s <= MAX_LINK_BYTES + 8 &&
+            std::find(sizes.begin(), sizes.end(), s) == sizes.end())
+          sizes.push_back(s);
+
+      for (int s : sizes) {
+        LinkFrame f;
+        f.hdr0.ftype         = ftype;
+        f.hdr0.epoch         = 2;
+        f.hdr0.payload_words = uint8_t(p);
+        MacResult mac  = mac_receive(sized_frame(f, size_t(s)), false);
+        LinkCheck want = link_receive(mac).check;
+
+        size_t   headers = b.headers.size();
+        uint64_t bad     = b.top->stat_bad_header;
+        uint64_t length_errors = b.top->stat_length;
+        std::vector<Word72> words = {secded_encode(mac.desc.pack())};
+        for (uint64_t w : mac.words) words.push_back(secded_encode(w));
+        b.push(words);
+        b.settle();
+
+        LinkCheck got = LinkCheck::fcs;
+        if (b.headers.size() == headers + 1)                 got = LinkCheck::ok;
+        else if (b.top->stat_bad_header == bad + 1)          got = LinkCheck::bad_payload_length;
+        else if (b.top->stat_length == length_errors + 1)    got = LinkCheck::length;
+        if (want == LinkCheck::bad_type) want = LinkCheck::bad_payload_length;
+        if (b.plant == "sweep" && ftype == FT_DATA && p == 2 && s == 46) want = LinkCheck::length;
+
+        frames++;
+        legal += want == LinkCheck::ok;
+        if (got != want && mismatches++ < 8)
+          std::printf("  ftype %u, payload_words %d, %d bytes: link_rx %s, model %s\n", ftype, p, s,
+                      link_check_name(got), link_check_name(want));
+      }
+    }
+  std::printf("  %d frames, %d legal, %d verdicts differ from the model\n", frames, legal, mismatches);
+  b.expect_equal("verdicts differing", mismatches, 0);
+  b.expect_equal("rx_ack", b.top->rx_ack, 0);
+  b.expect_equal("stat_accepted", b.top->stat_accepted, 0);
+}
+
 // E = 16, frame 16 lost, 17 to 20 held. The replay of 16 arrives with a
 // sequence bit flipped to read 17 and a bad FCS, then a good frame that
 // claims the held slot 17.
@@ -832,6 +968,9 @@ int main(int argc, char** argv) {
     {"flush", test_flush},       {"epoch_window", test_epoch_window},
     {"queue_double", test_queue_double},
     {"length_ecc", test_length_ecc},
+    {"payload_zero", test_payload_zero}, {"payload_one", test_payload_one},
+    {"payload_padded", test_payload_padded}, {"legal_bounds", test_legal_bounds},
+    {"length_sweep", test_length_sweep},
   };
 
   int failed = 0, ran = 0;
