@@ -4,6 +4,7 @@
 # =====================================================================
 
 import argparse
+import os
 import pathlib
 import re
 import shutil
@@ -187,6 +188,10 @@ def main():
     parser.add_argument("--cases", type=pathlib.Path, nargs="*", default=[])
     args = parser.parse_args()
 
+    # Install rumur when missing
+    if shutil.which("rumur") is None and shutil.which("apt-get") and os.geteuid() == 0:
+        subprocess.run(["apt-get", "update", "-qq"], check=False)
+        subprocess.run(["apt-get", "install", "-y", "-qq", "rumur"], check=False)
     for tool in ("rumur", "cc"):
         if shutil.which(tool) is None:
             fail(f"'{tool}' not found; install the Debian package rumur (apt-get install rumur) and a C compiler")
