@@ -11,6 +11,8 @@ const
   CM        : 5;        -- release counter modulus
   M         : 4;        -- ghost ordinal modulus
   RESTARTS  : 1;        -- resets or isolations of either side
+  TX_ALONE  : 0;        -- transmit-only restarts on a replay double error
+  TX_SIDES  : 1;        -- sides with that restart, 1 engine, 2 both
   TAGS      : 1;        -- initiators on port 0
   WRITER    : 1;        -- writer on port 1 present
   SESSIONS  : 8;        -- ghost transmit sessions
@@ -24,6 +26,7 @@ const
   RULE_QUIET        : 1;    -- restart waits out stale handshake frames
   RULE_STALE_INIT   : 1;    -- INIT naming an older stream of ours ignored
   RULE_LEARN_EPOCH  : 1;    -- epoch after a reset learned from the peer
+  RULE_ABANDON_PEER : 1;    -- new engine stream abandons open requests
 
 type
   side_t    : 0..1;           -- 0 neighbor board, 1 engine
@@ -119,6 +122,7 @@ var
   lock_tag      : tag_t;
   clean         : array [tag_t] of boolean;
   restarts_left : 0..RESTARTS;
+  tx_alone_left : 0..TX_ALONE;
   session_next  : session_t;
 
 -- =====================================================================
@@ -241,6 +245,16 @@ begin
   end;
 end;
 
+-- Every request outstanding on the link is abandoned, and no response
+-- to it may arrive afterward
+procedure abandon_requests();
+begin
+  for t: tag_t do
+    initiator[t] := I_IDLE;
+  end;
+  excl_open := false;
+end;
+
 procedure restart_tx(s: side_t; forget: boolean);
 begin
   tx[s].state := TX_QUIET;
@@ -263,10 +277,7 @@ begin
   undefine tx[s].ord_next;
   undefine tx[s].ord_oldest;
   if s = 0 then
-    for t: tag_t do
-      initiator[t] := I_IDLE;
-    end;
-    excl_open := false;
+    abandon_requests();
   else
     pend_valid := false;
     undefine pend;
@@ -451,6 +462,7 @@ begin
     clean[t] := false;
   end;
   restarts_left := RESTARTS;
+  tx_alone_left := TX_ALONE;
 end;
 
 -- =====================================================================
@@ -615,6 +627,11 @@ ruleset s: side_t do
         if tx[s].state = TX_UP & f.ack_epoch != tx[s].epoch then
           restart_tx(s, false);
         end;
+        -- Engine transmit side restarted alone
+        if RULE_ABANDON_PEER = 1 & s = 0 & tx[0].state = TX_UP &
+           rx[0].epoch != 0 & f.epoch != rx[0].epoch then
+          abandon_requests();
+        end;
         flush_rx(s);
         rx[s].epoch   := f.epoch;
         rx[s].session := f.session;
@@ -671,6 +688,16 @@ ruleset s: side_t do
   begin
     restarts_left := restarts_left - 1;
     restart_side(s, false);
+  end;
+
+  -- The receive side keeps its epoch, window and queues. The frames in
+  -- the replay buffer and a response not yet sent are lost.
+  rule "replay double error restarts the transmit side"
+    tx_alone_left > 0 & tx[s].state = TX_UP & s + TX_SIDES >= 2
+  ==>
+  begin
+    tx_alone_left := tx_alone_left - 1;
+    restart_tx(s, false);
   end;
 end;
 
