@@ -27,6 +27,7 @@ const
   RULE_STALE_INIT   : 1;    -- INIT naming an older stream of ours ignored
   RULE_LEARN_EPOCH  : 1;    -- epoch after a reset learned from the peer
   RULE_ABANDON_PEER : 1;    -- new engine stream abandons open requests
+  RULE_TX_ALONE     : 1;    -- double error restarts the transmit side only
 
 type
   side_t    : 0..1;           -- 0 neighbor board, 1 engine
@@ -697,7 +698,11 @@ ruleset s: side_t do
   ==>
   begin
     tx_alone_left := tx_alone_left - 1;
-    restart_tx(s, false);
+    if RULE_TX_ALONE = 1 then
+      restart_tx(s, false);
+    else
+      restart_side(s, false);
+    end;
   end;
 end;
 
@@ -774,5 +779,6 @@ invariant "one exclusive sequence per link"
              (initiator[u] = I_RD_SENT | initiator[u] = I_WR_READY)
   end end;
 
-liveness "every initiator and the writer can finish"
-  forall t: tag_t do initiator[t] = I_IDLE end & writer = W_IDLE;
+liveness "link UP and every initiator and the writer finished"
+  forall t: tag_t do initiator[t] = I_IDLE end & writer = W_IDLE &
+  tx[0].state = TX_UP & tx[1].state = TX_UP;
