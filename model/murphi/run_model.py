@@ -205,9 +205,12 @@ def main():
             if summary["status"] != "PASS":
                 failures += 1
 
+    # A planted fault can break more than one property, and with several
+    # threads the first error found varies. Cases run on one thread, so each
+    # reports the error at the end of the shortest trace.
     for directory in args.cases:
         case = read_case(directory)
-        summary = run_check(case, args.build.resolve(), args.threads, args.timeout)
+        summary = run_check(case, args.build.resolve(), 1, args.timeout)
         report(summary)
         expected = case["expect"]
         if summary["status"] == "ERROR" and expected in (summary["error"] or ""):
