@@ -152,8 +152,6 @@ specified rules. The specification keeps both tests.
   delayed.
 * The real sizes (window 16, sequence 256, 768-word queues), which are
   checked only through the same rules at the small sizes above.
-* A restart of the whole port on a double error combined with a reset or
-  isolation, which exceeds five minutes (section 6).
 * A transmit restart alone with two initiators.
 
 6 Transmit side restarted alone
@@ -205,4 +203,6 @@ error restarts the whole port instead (``RULE_TX_ALONE=0``), as on
 isolation and rejoin, the INIT carries ack_epoch 0. The neighbor then
 restarts its own transmit side and abandons its requests, and the engine
 has already flushed its queues. That variant passes, its liveness property
-included.
+included. With one reset or isolation besides it also passes, with
+21,760,492 states in 393 s on 3 threads, which is beyond the limit of
+``make model``.

@@ -125,9 +125,12 @@ on one thread unless stated.
 | whole port, 3 threads | and RULE_TX_ALONE=0 | 1,862,790 | 9,902,514 | pass, 26.2 s |
 
 With the whole port restarted on the double error and one reset or
-isolation besides, the safety part passed 21,760,000 states in 163 s and
-the liveness proof still had 11.4 million constraints open when the run
-was stopped at 399 s.
+isolation besides (RESTARTS=1 TX_ALONE=1 RULE_TX_ALONE=0), the model passes
+on 3 threads, liveness included, which is beyond the 300 s limit:
+
+```
+tx_alone_port_reset          PASS         21760492 states   122423816 rules   393.2 s
+```
 
 ## Liveness with the link UP
 
