@@ -3,19 +3,19 @@
 -- =====================================================================
 
 const
-  W         : 2;        -- window, frames
-  S         : 6;        -- sequence space, a multiple of W above 2W
-  EPOCHS    : 3;        -- transmit epochs 1..EPOCHS, 0 is none
-  CAP       : 1;        -- frames in flight per direction
-  Q         : 2;        -- queue words per channel
-  CM        : 5;        -- release counter modulus
-  M         : 4;        -- ghost ordinal modulus
-  RESTARTS  : 1;        -- resets or isolations of either side
-  TX_ALONE  : 0;        -- transmit-only restarts on a replay double error
-  TX_SIDES  : 1;        -- sides with that restart, 1 engine, 2 both
-  TAGS      : 1;        -- initiators on port 0
-  WRITER    : 1;        -- writer on port 1 present
-  SESSIONS  : 8;        -- ghost transmit sessions
+  W             : 2;     -- window, frames
+  S             : 6;     -- sequence space, a multiple of W above 2W
+  EPOCHS        : 3;     -- transmit epochs 1..EPOCHS, 0 is none
+  CAP           : 1;     -- frames in flight per direction
+  Q             : 2;     -- queue words per channel
+  CM            : 5;     -- release counter modulus
+  M             : 4;     -- ghost ordinal modulus
+  RESTARTS      : 1;     -- resets or isolations of either side
+  DOUBLE_ERRORS : 0;     -- replay double errors, each restarting its port
+  ERROR_SIDES   : 1;     -- sides with double errors, 1 engine, 2 both
+  TAGS          : 1;     -- initiators on port 0
+  WRITER        : 1;     -- writer on port 1 present
+  SESSIONS      : 8;     -- ghost transmit sessions
 
   -- Rules under test, 1 is the specified rule
   RULE_EPOCH_CHECK  : 1;    -- payload only of the receive epoch
@@ -27,7 +27,7 @@ const
   RULE_STALE_INIT   : 1;    -- INIT naming an older stream of ours ignored
   RULE_LEARN_EPOCH  : 1;    -- epoch after a reset learned from the peer
   RULE_ABANDON_PEER : 1;    -- new engine stream abandons open requests
-  RULE_TX_ALONE     : 1;    -- double error restarts the transmit side only
+  RULE_WHOLE_PORT   : 1;    -- double error restarts the whole port
 
 type
   side_t    : 0..1;           -- 0 neighbor board, 1 engine
@@ -123,7 +123,7 @@ var
   lock_tag      : tag_t;
   clean         : array [tag_t] of boolean;
   restarts_left : 0..RESTARTS;
-  tx_alone_left : 0..TX_ALONE;
+  errors_left   : 0..DOUBLE_ERRORS;
   session_next  : session_t;
 
 -- =====================================================================
@@ -463,7 +463,7 @@ begin
     clean[t] := false;
   end;
   restarts_left := RESTARTS;
-  tx_alone_left := TX_ALONE;
+  errors_left   := DOUBLE_ERRORS;
 end;
 
 -- =====================================================================
@@ -691,17 +691,18 @@ ruleset s: side_t do
     restart_side(s, false);
   end;
 
-  -- The receive side keeps its epoch, window and queues. The frames in
-  -- the replay buffer and a response not yet sent are lost.
-  rule "replay double error restarts the transmit side"
-    tx_alone_left > 0 & tx[s].state = TX_UP & s + TX_SIDES >= 2
+  -- The port restarts as on isolation without the PHY reset, so its INIT
+  -- carries ack_epoch 0. A restart of the transmit side alone would keep
+  -- the receive side with its epoch, window and queues.
+  rule "double error in a replay slot"
+    errors_left > 0 & tx[s].state = TX_UP & s + ERROR_SIDES >= 2
   ==>
   begin
-    tx_alone_left := tx_alone_left - 1;
-    if RULE_TX_ALONE = 1 then
-      restart_tx(s, false);
-    else
+    errors_left := errors_left - 1;
+    if RULE_WHOLE_PORT = 1 then
       restart_side(s, false);
+    else
+      restart_tx(s, false);
     end;
   end;
 end;
