@@ -24,14 +24,16 @@ transmit epoch a session number and every transaction an ordinal, so a
 frame of the wrong session or a lost, repeated or reordered transaction
 fails an assertion.
 
-The message model also holds the restart of the engine's transmit side
-alone, which ``link_tx`` performs after a double error in a replay slot.
-It can fire at any time while the transmit side is UP, within a budget of
-its own (``TX_ALONE``), and leaves the receive side with its epoch, window
-and queues. A neighbor that adopts an INIT of a new engine epoch while its
-own transmit side stays UP abandons every request still outstanding, as
-section 3.6 of ``doc/interface.rst`` states, so a later response to one of
-them fails as an unexpected response.
+A double error in a replay slot restarts the whole port, as an isolation
+without the PHY reset. It can fire at any time while a transmit side is
+UP, within a budget of its own (``DOUBLE_ERRORS``), on the engine or on
+either side (``ERROR_SIDES``). ``RULE_WHOLE_PORT=0`` restarts the transmit
+side alone instead, which is the planted fault of section 6. A neighbor
+that adopts an INIT of a new engine epoch while its own transmit side
+stays UP abandons every request still outstanding, as section 3.6 of
+``doc/interface.rst`` states (``RULE_ABANDON_PEER``). Only the
+transmit-only restart needs that rule, and without it the double-error
+check of section 3 explores the same 3,220,402 states.
 
 ``link_cycle.m`` is the cycle-level model of ``link_rx``, the sorter, the
 request queue and the release counters of one port. One rule firing is
@@ -83,24 +85,29 @@ no deadlock                              both models
 3 Runs
 ======
 
-``make model`` runs the four checks of ``model/murphi/checks.conf`` with 3
+``make model`` runs the five checks of ``model/murphi/checks.conf`` with 3
 threads and a 300 s limit each, and fails if a check reports an error, a
 deadlock, a failed liveness property, a time-out or output it cannot
-parse. The message model runs in three configurations because the full
-combination did not finish within five minutes. The results are given in
-the following table, and the run record is in ``runs/model/README.md``.
-The check of the transmit restart alone fails, as section 6 describes, and
-``make model`` fails with it.
+parse. The message model runs in four configurations because the full
+combination did not finish within five minutes. The results of the last
+run are given in the following table, and the run record is in
+``runs/model/README.md``.
 
-====================  ===========================  ==========  ===========  ======
-Check                 Configuration                States      Rules        Result
-====================  ===========================  ==========  ===========  ======
-link_msg_restart      1 initiator, 1 restart       5,750,268   31,209,534   pass
-link_msg_lock         2 initiators, no restart     7,054,816   40,337,136   pass
-link_msg_tx_alone     1 initiator, 1 engine        16,922      68,566       error
-                      transmit restart alone
-link_cycle            as listed above              108,098     701,964      pass
-====================  ===========================  ==========  ===========  ======
+======================  ==================================  ==========  ===========  =======  ======
+Check                   Configuration                       States      Rules        Time     Result
+======================  ==================================  ==========  ===========  =======  ======
+link_msg_restart        1 initiator, 1 reset or isolation   5,750,268   31,209,534   96.4 s   pass
+link_msg_lock           2 initiators, no restart            7,054,816   40,337,136   141.6 s  pass
+link_msg_double_error   1 initiator, 1 double error         3,220,402   17,331,752   51.6 s   pass
+link_msg_double_reset   1 initiator, 1 double error,        10,184,736  50,215,082   167.3 s  pass
+                        1 reset or isolation, no writer
+link_cycle              as listed above                     108,098     701,964      3.3 s    pass
+======================  ==================================  ==========  ===========  =======  ======
+
+The verifiers of this run took 460 s together, and ``make model`` took
+523 s with the builds, on 3 threads of a shared machine. Every check stays
+below the 300 s limit. The longest, ``link_msg_double_reset``, leaves out
+the writer on port 1 to stay below it (section 5).
 
 4 Planted faults
 ================
@@ -123,14 +130,15 @@ murphi_stale_init          INIT of an older stream adopted        response not e
 murphi_forgotten_epoch     epoch 1 after every reset              response not expected
 murphi_no_quiet            first INIT at once after a restart     frame of another session
 murphi_second_rdex         second RDEX sent and left waiting      deadlock
+murphi_tx_restart_alone    double error restarts transmit only    response not expected
 =========================  =====================================  ===========================
 
 In ``murphi_ack_from_e`` E steps over a slot that still holds an older
-frame which the sorter has not emptied, and the ack then covers frames that
-were never stored. In the committed trace only frames 0 and 1 were sent,
-frame 0 is still being copied, and E reaches 3. In ``murphi_second_rdex`` the exclusive reads of tags 1
-and 2 are both queued in front of the paired write of tag 1, and no rule
-can fire.
+frame which the sorter has not emptied, and the ack then covers frames
+that were never stored. In the committed trace only frames 0 and 1 were
+sent, frame 0 is still being copied, and E reaches 3. In
+``murphi_second_rdex`` the exclusive reads of tags 1 and 2 are both queued
+in front of the paired write of tag 1, and no rule can fire.
 
 Two further faults were planted and were not detected: payload accepted
 whatever its epoch (``RULE_EPOCH_CHECK=0``) and ack fields used whatever
@@ -152,43 +160,74 @@ specified rules. The specification keeps both tests.
   delayed.
 * The real sizes (window 16, sequence 256, 768-word queues), which are
   checked only through the same rules at the small sizes above.
-* A transmit restart alone with two initiators.
+* A double error in a replay slot together with a reset or isolation
+  while the writer on port 1 is present. With the double error on the
+  engine side only, that run took 393 s on 3 threads.
+* Two initiators together with a double error, which was not run.
 
-6 Transmit side restarted alone
+6 Double error in a replay slot
 ===============================
 
-The check ``link_msg_tx_alone`` restarts the engine's transmit side once,
-at any time while it is UP, with one initiator and no reset or isolation.
-It fails with a response that its initiator does not expect. In the
-shortest trace (``runs/model/tx_alone/link_msg_tx_alone.txt``) the
-neighbor's exclusive read has been released into the engine's request
-queue when the transmit side restarts. The engine's INIT of the new epoch
-reaches the neighbor, which abandons the read. The engine's receive side
-was not flushed, so the read is executed once the transmit side is UP
-again, and its RESP_RD reaches an initiator that no longer waits for it.
-This breaks section 3.6 of ``doc/interface.rst``, by which the engine
-sends no response to an abandoned transaction after its own INIT.
+A double error read from the replay buffer would recur in every resend,
+so the port restarts as on an isolation without the PHY reset. The
+receive side is flushed and its receive epoch set to 0, the transmit side
+restarts, and the next INIT carries ack_epoch 0. The peer answers that
+INIT by restarting its own transmit side, which abandons its outstanding
+requests, and the restarting port has already emptied its queues. No
+transaction of the old stream is executed or answered after the new
+INIT. ``link_msg_double_error`` and ``link_msg_double_reset`` check this
+rule, liveness included.
 
-The rule was also run in the variants given in the following table, each
-on one thread. The settings are added to those of ``link_msg_tx_alone``.
+A restart of the transmit side alone is wrong, and
+``murphi_tx_restart_alone`` plants it (``RULE_WHOLE_PORT=0``). In its
+shortest trace (``trace.txt`` of the case) the neighbor's exclusive read
+has been released into the engine's request queue when the engine's
+transmit side restarts. The INIT of the new epoch reaches the neighbor,
+which abandons the read. The engine's receive side was not flushed, so
+the read is executed once the transmit side is UP again, and its RESP_RD
+reaches an initiator that no longer waits for it. This breaks section 3.6
+of ``doc/interface.rst``, by which the engine sends no response to an
+abandoned transaction after its own INIT. The end of the trace is as
+follows, and its last rule reports the error.
+
+.. code-block:: text
+
+   Rule "neighbor sends a new request", t: 1 fired.
+   Rule "receive a frame", s: 1 fired.
+   Rule "sorter releases slot R", s: 1 fired.
+   Rule "double error in a replay slot", s: 1 fired.
+   Rule "quiet interval ends", s: 1 fired.
+   Rule "send INIT", s: 1 fired.
+   Rule "receive a frame", s: 0 fired.
+   Rule "send INIT_ACK after the flush", s: 0 fired.
+   Rule "receive a frame", s: 1 fired.
+   Rule "executor issues the port 0 head" fired.
+   Rule "engine sends a new response" fired.
+   Rule "receive a frame", s: 0 fired.
+   Rule "sorter releases slot R", s: 0 fired.
+   Rule "neighbor writes a response to its memory" fired.
+
+The transmit-only rule was also run in the variants given in the
+following table, each on one thread. The settings are added to those of
+the case, and the traces of the second and the fourth are kept in
+``runs/model/tx_alone``.
 
 =======================  ====================  ==========  =====================
 Variant                  Added settings        States      Result
 =======================  ====================  ==========  =====================
-as ``make model`` runs   none                  12,616      response not expected
+as the case runs         none                  12,616      response not expected
 neighbor keeps requests  RULE_ABANDON_PEER=0   9,178       deadlock
 reset or isolation       RESTARTS=1            79,551      response not expected
-neighbor restarts too    TX_SIDES=2            7,763       response not expected
-whole port restarted     RULE_TX_ALONE=0       1,862,790   pass (3 threads)
+neighbor restarts too    ERROR_SIDES=2         7,763       response not expected
 =======================  ====================  ==========  =====================
 
 If the neighbor keeps its requests, the restart still loses the responses
-that the engine had sent. In the trace (``requests_kept.txt``) the RESP_RD
-of an executed exclusive read is waiting in the neighbor's reorder slot
-when the engine's new INIT arrives, and the neighbor's receive flush
-discards it. The initiator then waits with no event to end the wait, and
-the lock taken by the read holds back the writer on port 1. The lock
-timeout is not modeled, and it would free only the lock.
+that the engine had sent. In ``requests_kept.txt`` the RESP_RD of an
+executed exclusive read is waiting in the neighbor's reorder slot when the
+engine's new INIT arrives, and the neighbor's receive flush discards it.
+The initiator then waits with no event to end the wait, and the lock taken
+by the read holds back the writer on port 1. The lock timeout is not
+modeled, and it would free only the lock.
 
 When the neighbor's transmit side can also restart alone
 (``both_sides.txt``), its abandoned read is already on the link. The
@@ -196,13 +235,5 @@ engine executes it and answers into the neighbor's receive side, which
 still holds the old engine stream. This breaks section 3.7 of the
 specification, by which no response to an abandoned request arrives.
 
-Each failing variant keeps one receive side open across the restart. A
-transaction of the old stream is then either answered after the new INIT
-or loses its response with nothing to tell its initiator. When the double
-error restarts the whole port instead (``RULE_TX_ALONE=0``), as on
-isolation and rejoin, the INIT carries ack_epoch 0. The neighbor then
-restarts its own transmit side and abandons its requests, and the engine
-has already flushed its queues. That variant passes, its liveness property
-included. With one reset or isolation besides it also passes, with
-21,760,492 states in 393 s on 3 threads, which is beyond the limit of
-``make model``.
+Each failing variant keeps one receive side open across the restart. The
+whole-port restart closes it, and the checks of section 3 pass with it.

@@ -600,11 +600,13 @@ model-counterexamples`` shows each planted fault failing.
 The message model has the neighbor board with up to two initiators on
 port 0, the engine and a writer on port 1. Frames are lost at any point
 and never reordered, every timer can expire at any time, and either side
-can be reset or isolated. It checks that every delivered transaction is
-the one sent, in order and once, that an ack never frees a frame that was
-not delivered, that no queue exceeds its credits, that an exclusive
-sequence is atomic, that no initiator receives a response it does not
-expect, and that from every state all initiators can finish.
+can be reset, isolated or restarted by a double error in a replay slot.
+It checks that every delivered transaction is the one sent, in order and
+once, that an ack never frees a frame that was not delivered, that no
+queue exceeds its credits, that an exclusive sequence is atomic, that no
+initiator receives a response it does not expect, and that from every
+state both transmit sides can return to UP with every initiator and the
+writer finished.
 
 The cycle model has ``link_rx``, the sorter, the queue and the release
 counters of one port, with the simplifications listed at the end of
@@ -639,6 +641,12 @@ Item   Finding and decision
 7      Removing the payload epoch test or the ack_epoch test leaves both
        models passing, because frames are not reordered and the handshake
        rules already stop old frames. Both tests are kept (3.1).
+8      A double error in a replay slot that restarts the transmit side
+       alone leaves the receive side open across the restart. A request of
+       the old stream is then answered after the port's new INIT, or its
+       response is flushed by the peer and its initiator is left waiting.
+       The double error restarts the whole port as an isolation without
+       the PHY reset, so its INIT carries ack_epoch 0 (3.1).
 =====  =====================================================================
 
 What the models leave out, among them the combination of two initiators

@@ -6,25 +6,25 @@
 
 ## Result
 
-`make model` fails on the new check `link_msg_tx_alone`, the engine's
-transmit side restarted alone on a replay double error. The other three
-checks pass with the same state counts as before. The verifiers of the
-last run took 251 s with 3 threads on a shared machine (load average near
-20), builds not counted.
+`make model` passes all five checks. The verifiers took 460 s
+together and `make model` 523 s with the builds, on 3 threads of a shared
+machine with a load average between 5 and 8. The longest check,
+`link_msg_double_reset`, took 167.3 s of its 300 s limit.
 Each line below is one check, as printed by `model/murphi/run_model.py`.
 
 ```
-link_msg_restart             PASS          5750268 states    31209534 rules    94.5 s
-link_msg_lock                PASS          7054816 states    40337136 rules   152.4 s
-link_msg_tx_alone            ERROR           16922 states       68566 rules     0.1 s  [response not expected by its initiator]
-link_cycle                   PASS           108098 states      701964 rules     3.7 s
-1 failed
+link_msg_restart             PASS          5750268 states    31209534 rules    96.4 s
+link_msg_lock                PASS          7054816 states    40337136 rules   141.6 s
+link_msg_double_error        PASS          3220402 states    17331752 rules    51.6 s
+link_msg_double_reset        PASS         10184736 states    50215082 rules   167.3 s
+link_cycle                   PASS           108098 states      701964 rules     3.3 s
+0 failed
 ```
 
-The liveness properties of the three passing checks were proved, and rumur
-reported "No error found." for each of them. `make model-counterexamples`
-reports the expected error for each of the six cases in
-`tests/cases/murphi_*` ("0 failed").
+The liveness properties of the four message model checks were proved, and
+rumur reported "No error found." for each check. `make model-counterexamples`
+reports the expected error for each of the seven cases in
+`tests/cases/murphi_*` and ends with "0 failed", in 101 s with the builds.
 
 ## First run: stale INIT adopted during a restart
 
@@ -62,8 +62,9 @@ With two initiators, a writer, one restart and two frames in flight per
 direction, the message model passed 50 million states in 300 s and was
 stopped with 615,000 states still queued. Two frames in flight, a queue of
 3 words or both initiators with a restart each stayed above 11 million
-states in 240 s single-threaded. The model now runs in two configurations
-with one frame in flight and a 2-word queue.
+states in 240 s single-threaded. The message model now runs with one
+frame in flight and a 2-word queue, in the four configurations of section
+3 of `doc/model_check.rst`. The first two are given here.
 
 | Configuration | Initiators | Restarts | In flight | States | Result |
 |---|---|---|---|---|---|
@@ -75,62 +76,46 @@ with one frame in flight and a 2-word queue.
 
 Removing the payload epoch test or the ack_epoch test left the restart
 configuration passing (5,750,268 states each), so these two planted faults
-are equivalent within the model. Two initiators together with a restart,
-response packing, the lock timeout and the full sizes are not checked. The
-run time depends on the load of the shared machine, and the lock
-configuration needs about 140 s of the 300 s limit.
+are equivalent within the model. Two initiators together with a restart
+or a double error, a double error with a reset and the writer, response
+packing, the lock timeout and the full sizes are not checked. The run time
+depends on the load of the shared machine.
 
-## Transmit restart alone
+## Double error in a replay slot
 
-The message model now restarts the engine's transmit side alone
-(`restart_tx(1, false)`) at any time while it is UP, within a budget of its
-own (`TX_ALONE`). The receive side keeps its epoch, window and queues. A
-neighbor that adopts an INIT of a new engine epoch while its own transmit
-side stays UP abandons its outstanding requests (`RULE_ABANDON_PEER`).
-The new check fails within a fraction of a second. The end of the shortest
-trace, in `tx_alone/link_msg_tx_alone.txt`, is:
+The previous model restarted the engine's transmit side alone on a double
+error in a replay slot. Its check `link_msg_tx_alone` failed with a
+response not expected by its initiator after 12,616 states on one thread,
+and with the neighbor keeping its requests the model deadlocked instead.
+The cause and the trace are given in section 6 of `doc/model_check.rst`.
+The double error now restarts the whole port, as an isolation without the
+PHY reset, and the transmit-only restart is the planted case
+`murphi_tx_restart_alone` (`RULE_WHOLE_PORT=0`). The shortest traces of
+two of its variants are kept in `tx_alone/`.
 
-```
-Rule "neighbor sends a new request", t: 1 fired.
-Rule "receive a frame", s: 1 fired.
-Rule "sorter releases slot R", s: 1 fired.
-Rule "replay double error restarts the transmit side", s: 1 fired.
-Rule "quiet interval ends", s: 1 fired.
-Rule "send INIT", s: 1 fired.
-Rule "receive a frame", s: 0 fired.
-Rule "send INIT_ACK after the flush", s: 0 fired.
-Rule "receive a frame", s: 1 fired.
-Rule "executor issues the port 0 head" fired.
-Rule "engine sends a new response" fired.
-Rule "receive a frame", s: 0 fired.
-Rule "sorter releases slot R", s: 0 fired.
-Rule "neighbor writes a response to its memory" fired.
-```
+The runs of the two rules are given in the following table. The first
+four ran on one thread, the others on 3 threads. The 393 s run dates from
+the previous model, where the double error could hit the engine only.
 
-The exclusive read is in the engine's queue when the transmit side
-restarts. The neighbor abandons it on the new INIT, and the engine answers
-it once it is UP again. With the neighbor keeping its requests the model
-deadlocks instead, because the RESP_RD that was in flight is discarded by
-the neighbor's receive flush (`tx_alone/requests_kept.txt`). A transmit
-restart alone of the neighbor fails in the same way as that of the engine
-(`tx_alone/both_sides.txt`). The runs are given in the following table,
-on one thread unless stated.
+| Run | Rule | Settings | States | Rules | Result |
+|---|---|---|---|---|---|
+| murphi_tx_restart_alone | transmit only | RESTARTS=0 DOUBLE_ERRORS=1 | 12,616 | 51,234 | response not expected |
+| requests kept | transmit only | and RULE_ABANDON_PEER=0 | 9,178 | 38,152 | deadlock |
+| reset or isolation | transmit only | and RESTARTS=1 | 79,551 | 367,071 | response not expected |
+| neighbor restarts too | transmit only | and ERROR_SIDES=2 | 7,763 | 33,701 | response not expected |
+| engine side only | whole port | RESTARTS=0 DOUBLE_ERRORS=1 | 1,862,790 | 9,902,514 | pass, 30.6 s |
+| link_msg_double_error | whole port | and ERROR_SIDES=2 | 3,220,402 | 17,331,752 | pass, 51.6 s |
+| without RULE_ABANDON_PEER | whole port | and RULE_ABANDON_PEER=0 | 3,220,402 | 17,331,752 | pass, 52.6 s |
+| with a reset and the writer | whole port | RESTARTS=1 DOUBLE_ERRORS=1 | 21,760,492 | 122,423,816 | pass, 393.2 s |
+| link_msg_double_reset | whole port | and ERROR_SIDES=2 WRITER=0 | 10,184,736 | 50,215,082 | pass, 167.3 s |
 
-| Run | Settings | States | Rules | Result |
-|---|---|---|---|---|
-| link_msg_tx_alone | RESTARTS=0 TX_ALONE=1 | 12,616 | 51,234 | response not expected |
-| requests kept | and RULE_ABANDON_PEER=0 | 9,178 | 38,152 | deadlock |
-| reset or isolation | RESTARTS=1 TX_ALONE=1 | 79,551 | 367,071 | response not expected |
-| neighbor restarts too | and TX_SIDES=2 | 7,763 | 33,701 | response not expected |
-| whole port, 3 threads | and RULE_TX_ALONE=0 | 1,862,790 | 9,902,514 | pass, 26.2 s |
-
-With the whole port restarted on the double error and one reset or
-isolation besides (RESTARTS=1 TX_ALONE=1 RULE_TX_ALONE=0), the model passes
-on 3 threads, liveness included, which is beyond the 300 s limit:
-
-```
-tx_alone_port_reset          PASS         21760492 states   122423816 rules   393.2 s
-```
+The combination with a reset and the writer ran past the 300 s limit, so
+`link_msg_double_reset` leaves out the writer on port 1. Without the
+writer it took 112.0 s with the double error on the engine only and
+171.5 s on either side, so the check lets it hit either side. The same
+case run with the whole-port rule (`RULE_WHOLE_PORT=1`) passed with
+1,862,790 states, and the case runner reported it as missed and ended
+with "1 failed".
 
 ## Liveness with the link UP
 
