@@ -3,17 +3,19 @@
 -- =====================================================================
 
 const
-  W         : 2;        -- window, frames
-  S         : 6;        -- sequence space, a multiple of W above 2W
-  EPOCHS    : 3;        -- transmit epochs 1..EPOCHS, 0 is none
-  CAP       : 1;        -- frames in flight per direction
-  Q         : 2;        -- queue words per channel
-  CM        : 5;        -- release counter modulus
-  M         : 4;        -- ghost ordinal modulus
-  RESTARTS  : 1;        -- resets or isolations of either side
-  TAGS      : 1;        -- initiators on port 0
-  WRITER    : 1;        -- writer on port 1 present
-  SESSIONS  : 8;        -- ghost transmit sessions
+  W             : 2;     -- window, frames
+  S             : 6;     -- sequence space, a multiple of W above 2W
+  EPOCHS        : 3;     -- transmit epochs 1..EPOCHS, 0 is none
+  CAP           : 1;     -- frames in flight per direction
+  Q             : 2;     -- queue words per channel
+  CM            : 5;     -- release counter modulus
+  M             : 4;     -- ghost ordinal modulus
+  RESTARTS      : 1;     -- resets or isolations of either side
+  DOUBLE_ERRORS : 0;     -- replay double errors, each restarting its port
+  ERROR_SIDES   : 1;     -- sides with double errors, 1 engine, 2 both
+  TAGS          : 1;     -- initiators on port 0
+  WRITER        : 1;     -- writer on port 1 present
+  SESSIONS      : 8;     -- ghost transmit sessions
 
   -- Rules under test, 1 is the specified rule
   RULE_EPOCH_CHECK  : 1;    -- payload only of the receive epoch
@@ -24,6 +26,8 @@ const
   RULE_QUIET        : 1;    -- restart waits out stale handshake frames
   RULE_STALE_INIT   : 1;    -- INIT naming an older stream of ours ignored
   RULE_LEARN_EPOCH  : 1;    -- epoch after a reset learned from the peer
+  RULE_ABANDON_PEER : 1;    -- new engine stream abandons open requests
+  RULE_WHOLE_PORT   : 1;    -- double error restarts the whole port
 
 type
   side_t    : 0..1;           -- 0 neighbor board, 1 engine
@@ -119,6 +123,7 @@ var
   lock_tag      : tag_t;
   clean         : array [tag_t] of boolean;
   restarts_left : 0..RESTARTS;
+  errors_left   : 0..DOUBLE_ERRORS;
   session_next  : session_t;
 
 -- =====================================================================
@@ -241,6 +246,16 @@ begin
   end;
 end;
 
+-- Every request outstanding on the link is abandoned, and no response
+-- to it may arrive afterward
+procedure abandon_requests();
+begin
+  for t: tag_t do
+    initiator[t] := I_IDLE;
+  end;
+  excl_open := false;
+end;
+
 procedure restart_tx(s: side_t; forget: boolean);
 begin
   tx[s].state := TX_QUIET;
@@ -263,10 +278,7 @@ begin
   undefine tx[s].ord_next;
   undefine tx[s].ord_oldest;
   if s = 0 then
-    for t: tag_t do
-      initiator[t] := I_IDLE;
-    end;
-    excl_open := false;
+    abandon_requests();
   else
     pend_valid := false;
     undefine pend;
@@ -451,6 +463,7 @@ begin
     clean[t] := false;
   end;
   restarts_left := RESTARTS;
+  errors_left   := DOUBLE_ERRORS;
 end;
 
 -- =====================================================================
@@ -615,6 +628,11 @@ ruleset s: side_t do
         if tx[s].state = TX_UP & f.ack_epoch != tx[s].epoch then
           restart_tx(s, false);
         end;
+        -- Engine transmit side restarted alone
+        if RULE_ABANDON_PEER = 1 & s = 0 & tx[0].state = TX_UP &
+           rx[0].epoch != 0 & f.epoch != rx[0].epoch then
+          abandon_requests();
+        end;
         flush_rx(s);
         rx[s].epoch   := f.epoch;
         rx[s].session := f.session;
@@ -671,6 +689,21 @@ ruleset s: side_t do
   begin
     restarts_left := restarts_left - 1;
     restart_side(s, false);
+  end;
+
+  -- The port restarts as on isolation without the PHY reset, so its INIT
+  -- carries ack_epoch 0. A restart of the transmit side alone would keep
+  -- the receive side with its epoch, window and queues.
+  rule "double error in a replay slot"
+    errors_left > 0 & tx[s].state = TX_UP & s + ERROR_SIDES >= 2
+  ==>
+  begin
+    errors_left := errors_left - 1;
+    if RULE_WHOLE_PORT = 1 then
+      restart_side(s, false);
+    else
+      restart_tx(s, false);
+    end;
   end;
 end;
 
@@ -747,5 +780,6 @@ invariant "one exclusive sequence per link"
              (initiator[u] = I_RD_SENT | initiator[u] = I_WR_READY)
   end end;
 
-liveness "every initiator and the writer can finish"
-  forall t: tag_t do initiator[t] = I_IDLE end & writer = W_IDLE;
+liveness "link UP and every initiator and the writer finished"
+  forall t: tag_t do initiator[t] = I_IDLE end & writer = W_IDLE &
+  tx[0].state = TX_UP & tx[1].state = TX_UP;

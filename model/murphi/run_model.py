@@ -4,6 +4,7 @@
 # =====================================================================
 
 import argparse
+import os
 import pathlib
 import re
 import shutil
@@ -187,6 +188,10 @@ def main():
     parser.add_argument("--cases", type=pathlib.Path, nargs="*", default=[])
     args = parser.parse_args()
 
+    # Install rumur when missing
+    if shutil.which("rumur") is None and shutil.which("apt-get") and os.geteuid() == 0:
+        subprocess.run(["apt-get", "update", "-qq"], check=False)
+        subprocess.run(["apt-get", "install", "-y", "-qq", "rumur"], check=False)
     for tool in ("rumur", "cc"):
         if shutil.which(tool) is None:
             fail(f"'{tool}' not found; install the Debian package rumur (apt-get install rumur) and a C compiler")
@@ -200,9 +205,12 @@ def main():
             if summary["status"] != "PASS":
                 failures += 1
 
+    # A planted fault can break more than one property, and with several
+    # threads the first error found varies. Cases run on one thread, so each
+    # reports the error at the end of the shortest trace.
     for directory in args.cases:
         case = read_case(directory)
-        summary = run_check(case, args.build.resolve(), args.threads, args.timeout)
+        summary = run_check(case, args.build.resolve(), 1, args.timeout)
         report(summary)
         expected = case["expect"]
         if summary["status"] == "ERROR" and expected in (summary["error"] or ""):
