@@ -387,8 +387,8 @@ a request sent after RESP_WR of a WRNP arrived   sees the write, because RESP_WR
 scrub write-back against a later write           write-back skipped when the write was issued
                                                  after the scrub read, the write's data stays
 scrub write-back against a read                  the read returns the corrected word either way
-read of a word with two errors                   returned unchanged with ST_UNCORR, logged,
-                                                 never written back
+read of a word with two errors                   its data bits returned with ST_UNCORR,
+                                                 logged, never written back
 ===============================================  ===============================================
 
 5.2 Lock
