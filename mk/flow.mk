@@ -260,7 +260,7 @@ pack: $(call seed_stamp,$(FLOW_SEED))
 release:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || \
 	  { echo "release: the checkout has uncommitted changes"; exit 2; }
-	$(MAKE) --no-print-directory lint synth check-tmr check-tmr-reads check-pins
+	$(MAKE) --no-print-directory lint synth check-tmr check-tmr-reads check-pins check-resets depth
 	$(MAKE) --no-print-directory -j3 pnr-seeds
 	$(MAKE) --no-print-directory timing
 	$(MAKE) --no-print-directory FLOW_CHECK_SEEDS="$(FLOW_SEEDS)" check-regions crossings
