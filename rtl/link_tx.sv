@@ -142,6 +142,7 @@ module link_tx
     logic        adopt;
     logic        init_due;
     logic        init_ack_due;
+    logic        replay_lost;     // DATA frame read with a double error
   } link_s;
 
   // The timer counts down. Its load and its zero test are registered
@@ -348,7 +349,7 @@ module link_tx
       up          = l.state == LS_UP;
       te_match    = rx_h0.ack_epoch == l.te;
       init_open   = (l.state == LS_PENDING || up) && !l.flush_wait && !l.flushing;
-      restart_tx  = hdr_restart && up && !l.flush_wait && !l.flushing;
+      restart_tx  = up && ((hdr_restart && !l.flush_wait && !l.flushing) || l.replay_lost);
       expired     = t.zero && !t.load;
       waiting     = w.nxt != w.snd;
       wn.moved    = 1'b0;
@@ -556,8 +557,11 @@ module link_tx
 
         SS_START: sn.state = SS_LENGTH;
 
+        // A DATA frame whose slot length has a double error is dropped
+        // here, before its descriptor, because a frame of the wrong
+        // length would leave with a good FCS.
         SS_LENGTH: begin
-          sn.state = SS_DESC;
+          sn.state = s.ftype == 2'(FT_DATA) && table_word[8] ? SS_IDLE : SS_DESC;
           sn.len   = s.ftype == 2'(FT_DATA) ? table_word[7:0] : 8'd0;
           sn.left  = sn.len;
         end
@@ -626,6 +630,13 @@ module link_tx
       // ---------------------------------------------------------------
       //  Restarts
       // ---------------------------------------------------------------
+
+      // A double error in the replay RAM or the length table fails every
+      // resend alike, so it restarts the transmit side in the next cycle.
+      // The word itself leaves unchanged and mac_tx ends its frame with a
+      // wrong FCS.
+      ln.replay_lost = (act_push_ram[k] && ram_double) ||
+                       (s.state == SS_LENGTH && s.ftype == 2'(FT_DATA) && table_word[8]);
 
       // A restart lets a frame in progress finish, because the MAC is
       // still sending. Only DOWN drops it, and the tx FIFO is flushed
