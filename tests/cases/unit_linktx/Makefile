@@ -22,9 +22,9 @@ PLANTS := packing:payload window:seq nak:resend substitution:stale \
 .PHONY: all test stall plants mutants lint chain ooc area
 all: lint chain test stall plants mutants
 
-$(OUT)/Vtb_linktx: $(SOURCES) linktx_tb.cpp
+$(OUT)/Vtb_linktx: $(SOURCES) linktx_tb.cpp public.vlt
 	mkdir -p $(OUT)
-	$(VERILATOR) --top-module tb_linktx --Mdir $(OUT) $(SOURCES) $(HERE)/linktx_tb.cpp
+	$(VERILATOR) --top-module tb_linktx --Mdir $(OUT) $(HERE)/public.vlt $(SOURCES) $(HERE)/linktx_tb.cpp
 
 # Warnings in other files are theirs. Any in these two files, any real
 # error, or a failed slang elaboration fails the target.
@@ -80,7 +80,7 @@ mutants:
 	@for pair in $(MUTANTS); do \
 	  name=$${pair%%:*}; test=$${pair##*:}; dir=$(OUT)/mutant_$$name; \
 	  python3 mutate.py mutants.tsv $$name $(RTL) $$dir/rtl || exit 1; \
-	  $(VERILATOR) --top-module tb_linktx --Mdir $$dir/obj \
+	  $(VERILATOR) --top-module tb_linktx --Mdir $$dir/obj $(HERE)/public.vlt \
 	    $$(for f in $(notdir $(filter $(RTL)/%,$(SOURCES))); do echo $$dir/rtl/$$f; done) \
 	    $(HERE)/tb_linktx.sv $(HERE)/linktx_tb.cpp > $$dir/build.log 2>&1 || \
 	    { echo "mutant $$name: does not build"; exit 1; }; \

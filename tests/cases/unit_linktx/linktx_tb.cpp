@@ -13,6 +13,7 @@
 #include <vector>
 
 #include "verilated.h"
+#include "verilated_syms.h"
 #include "Vtb_linktx.h"
 
 // =====================================================================
@@ -47,6 +48,15 @@ struct Word {
 };
 
 static Word encode(uint64_t data) { return Word{data, check_bits(data)}; }
+
+// A nonzero syndrome that names no bit is a double error
+static bool is_double(const Word &w) {
+  const uint8_t syndrome = check_bits(w.data) ^ w.check;
+  if (syndrome == 0) return false;
+  for (int j = 0; j < 64; j++)
+    if (syndrome == hsiao_column(j)) return false;
+  return (syndrome & (syndrome - 1)) != 0;
+}
 
 static void put(VlWide<3> &port, const Word &w) {
   port[0] = static_cast<uint32_t>(w.data);
@@ -94,6 +104,7 @@ struct Frame {
   uint64_t              end   = 0;       // cycle of the last word
   Header                hdr;
   std::vector<uint64_t> payload;
+  unsigned              doubles = 0;     // words with a double error
 };
 
 struct RspWord {
@@ -110,6 +121,7 @@ struct Bench {
   uint64_t            cycle = 0;
   std::mt19937        rng{1};
   bool                stall = false;     // random tx FIFO back-pressure
+  bool                accept_double = false;
   std::string         plant;             // monitor corruption for checker tests
   int                 failures = 0;
   std::string         test;
@@ -122,6 +134,8 @@ struct Bench {
   unsigned            rx_restarts = 0;
   unsigned            seen_two = 0;
   unsigned            seen_control = 0;
+  unsigned            last_state = LS_DOWN;
+  uint64_t            quiet_since = 0;   // cycle that entered QUIET
 
   // ---------------------------------------------------------------
   //  Clocking
@@ -146,6 +160,8 @@ struct Bench {
     dut.clk = 1;
     dut.eval();
     cycle++;
+    if (dut.link_state == LS_QUIET && last_state != LS_QUIET) quiet_since = cycle;
+    last_state = dut.link_state;
 
     dut.rsp_reserve  = 0;
     dut.rsp_cancel   = 0;
@@ -180,7 +196,8 @@ struct Bench {
 
   void capture(Word w) {
     if (plant == "ecc" && frames.size() == 2 && partial.size() == 1) w.check ^= 0x10;
-    expect(check_bits(w.data) == w.check, "word on the tx FIFO is not a clean codeword");
+    if (!(accept_double && is_double(w)))
+      expect(check_bits(w.data) == w.check, "word on the tx FIFO is not a clean codeword");
     partial.push_back(w);
     if (partial.size() == 1) partial_start = cycle;
     const unsigned words = (partial[0].data >> 16) & 255;
@@ -192,6 +209,7 @@ struct Bench {
     f.end   = cycle;
     f.hdr   = Header::parse(partial[1].data, partial[2].data);
     for (size_t i = 3; i < partial.size(); i++) f.payload.push_back(partial[i].data);
+    for (const Word &p : partial) f.doubles += is_double(p);
     expect(bytes == 16 + 8 * f.hdr.payload, "descriptor byte count");
     expect(words == 2 + f.hdr.payload, "descriptor word count");
     partial.clear();
@@ -212,6 +230,48 @@ struct Bench {
     for (size_t i = from; i < frames.size(); i++)
       if (frames[i].hdr.ftype == ftype) out.push_back(frames[i]);
     return out;
+  }
+
+  // ---------------------------------------------------------------
+  //  Upsets in the replay RAM and the slot length table
+  // ---------------------------------------------------------------
+
+  const VerilatedVar *find_memory(const std::string &scope_end, const std::string &name) {
+    const VerilatedScopeNameMap *scopes = dut.contextp()->scopeNameMap();
+    if (scopes)
+      for (const auto &scope : *scopes) {
+        const std::string &s = scope.first;
+        if (s.size() < scope_end.size() ||
+            s.compare(s.size() - scope_end.size(), scope_end.size(), scope_end) != 0)
+          continue;
+        VerilatedVarNameMap *vars = scope.second->varsp();
+        if (!vars) continue;
+        auto it = vars->find(name.c_str());
+        if (it != vars->end()) return &it->second;
+      }
+    std::printf("FAIL %s: memory %s.%s is not public\n", test.c_str(), scope_end.c_str(), name.c_str());
+    std::exit(2);
+  }
+
+  // Flip bits of an entry, with entries of up to four bytes
+  static void flip_entry(const VerilatedVar *var, unsigned entry, uint32_t mask) {
+    const unsigned bytes = var->entSize();
+    uint8_t *base = static_cast<uint8_t *>(var->datap()) + size_t(entry) * bytes;
+    for (unsigned i = 0; i < bytes && i < 4; i++) base[i] ^= uint8_t(mask >> (8 * i));
+  }
+
+  // Payload word w of slot s sits at {w[7:6], s, w[5:0]}. The RAM is
+  // three banks of four 1024 x 18 blocks, and mask selects data bits
+  // 17:0 of the word.
+  void flip_replay(unsigned slot, unsigned position, uint32_t mask) {
+    const unsigned address = (position >> 6) << 10 | slot << 6 | (position & 63);
+    const std::string block = "replay_ram.g_bank[" + std::to_string(address >> 10) +
+                              "].g_quarter[0].ebr";
+    flip_entry(find_memory(block, "mem"), address & 1023, mask);
+  }
+
+  void flip_length(unsigned slot, uint32_t mask) {
+    flip_entry(find_memory("transmitter", "length_ram"), slot, mask);
   }
 
   // ---------------------------------------------------------------
@@ -288,7 +348,7 @@ struct Bench {
 
   unsigned bring_up(unsigned expect_te = 1) {
     const size_t first = frames.size();
-    const uint64_t begin = cycle;
+    const uint64_t begin = dut.link_state == LS_QUIET ? quiet_since : cycle;
     bool ok = run_until([&] { return !of_type(FT_INIT, first).empty(); }, 1000);
     expect(ok, "no INIT after the quiet interval");
     if (!ok) return 0;
@@ -767,6 +827,91 @@ static void test_quiesce(Bench &b) {
   b.expect(b.of_type(FT_DATA, first).size() == 2, "frames not sent after tx_quiesce fell");
 }
 
+// Two upsets in one replay word would poison every resend of the frame.
+// The frame leaves once with the double error, and the transmit side
+// then restarts and comes back on the next epoch.
+static void test_replay_double(Bench &b) {
+  b.start(100, 300);
+  const unsigned te = b.bring_up();
+  const size_t first = b.frames.size();
+  b.respond(8);
+  b.drain_stream();
+  b.run(60);
+  auto sent = b.of_type(FT_DATA, first);
+  b.expect(sent.size() == 1 && sent[0].doubles == 0, "frame 0 not sent clean");
+  if (sent.size() != 1) return;
+
+  b.flip_replay(0, 4, 0x3);
+  b.accept_double = true;
+  const size_t mark = b.frames.size();
+  b.run_until([&] { return !b.of_type(FT_DATA, mark).empty(); }, 700);
+  auto poisoned = b.of_type(FT_DATA, mark);
+  b.expect(poisoned.size() == 1 && poisoned[0].hdr.seq == 0, "frame 0 not resent at the timeout");
+  if (poisoned.empty()) return;
+  b.expect(poisoned[0].doubles == 1, "resend does not carry the double error");
+  b.expect(poisoned[0].payload.size() == 10, "resend cut short");
+  if (poisoned[0].payload.size() == 10) {
+    std::vector<uint64_t> expected = sent[0].payload;
+    expected[4] ^= 0x3;
+    b.expect(poisoned[0].payload == expected, "resend payload differs beyond the flipped bits");
+  }
+
+  const bool restarted = b.run_until([&] { return b.dut.link_state == LS_QUIET; }, 40);
+  b.expect(restarted, "double error in a replay word did not restart the transmit side");
+  b.expect(b.dut.stat_replay_double == 1, "double error not counted once");
+  b.expect(b.dut.rsp_avail == 0, "rsp_avail not zero after the restart");
+
+  const size_t mark2 = b.frames.size();
+  const unsigned next_te = b.bring_up((te % 15) + 1);
+  b.expect(b.of_type(FT_DATA, mark2).empty(), "DATA frame sent between the restart and UP");
+  b.expect(b.partial.empty(), "frame left unfinished across the restart");
+  if (!next_te) return;
+
+  const size_t mark3 = b.frames.size();
+  auto slot = b.respond(2);
+  b.drain_stream();
+  b.run(60);
+  auto fresh = b.of_type(FT_DATA, mark3);
+  b.expect(fresh.size() == 1, "no DATA frame on the new epoch");
+  if (!fresh.empty()) {
+    b.expect(fresh[0].hdr.seq == 0 && fresh[0].hdr.epoch == next_te, "new frame not seq 0 of the new epoch");
+    b.expect(fresh[0].doubles == 0 && fresh[0].payload == slot, "new frame payload wrong");
+  }
+  b.expect(b.dut.stat_replay_double == 1, "double errors counted after the restart");
+}
+
+// A slot length with a double error is never sent. The frame is dropped
+// before its descriptor and the transmit side restarts.
+static void test_length_double(Bench &b) {
+  b.start(100, 300);
+  const unsigned te = b.bring_up();
+  const size_t first = b.frames.size();
+  b.respond(4);
+  b.drain_stream();
+  b.run(60);
+  auto sent = b.of_type(FT_DATA, first);
+  b.expect(sent.size() == 1 && sent[0].payload.size() == 6, "frame 0 not sent with 6 words");
+  if (sent.size() != 1) return;
+
+  b.flip_length(0, 0x3);
+  const size_t mark = b.frames.size();
+  const bool restarted = b.run_until([&] { return b.dut.link_state == LS_QUIET; }, 700);
+  b.expect(restarted, "double error in a slot length did not restart the transmit side");
+  b.expect(b.dut.stat_replay_double == 1, "double error not counted once");
+
+  const unsigned next_te = b.bring_up((te % 15) + 1);
+  b.expect(b.of_type(FT_DATA, mark).empty(), "frame sent from a slot length with a double error");
+  b.expect(b.partial.empty(), "part of a frame sent from a slot length with a double error");
+  if (!next_te) return;
+  const size_t mark2 = b.frames.size();
+  auto slot = b.respond(3);
+  b.drain_stream();
+  b.run(60);
+  auto fresh = b.of_type(FT_DATA, mark2);
+  b.expect(fresh.size() == 1 && fresh[0].hdr.seq == 0 && fresh[0].payload == slot,
+           "new epoch does not carry the next response");
+}
+
 // =====================================================================
 //  Main
 // =====================================================================
@@ -796,6 +941,8 @@ int main(int argc, char **argv) {
     {"wrap",           test_wrap},
     {"epoch",          test_epoch},
     {"quiesce",        test_quiesce},
+    {"replay_double",  test_replay_double},
+    {"length_double",  test_length_double},
   };
 
   int failed = 0, ran = 0;
