@@ -112,7 +112,10 @@ are assumed.
 The engine never asserts TX_ER. A frame that cannot be sent whole,
 because the transmit FIFO ran dry or a word had an uncorrectable error, is
 ended with a wrong FCS so that the neighbor drops it, and it is recovered
-by replay. Frames are separated by at least 12 bytes of idle. On receive,
+by replay. An uncorrectable error read from the replay buffer would recur
+in every resend, so it restarts the transmit side of the link instead
+(specification, section 3.1), and the responses held for that link are
+lost. Frames are separated by at least 12 bytes of idle. On receive,
 RX_ER counts as an alignment error and the frame is dropped whole. The
 receiver needs at least three idle bytes between frames, and the next
 frame is lost after a shorter gap (``doc/units/mac.rst``, section 5).

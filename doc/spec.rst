@@ -298,6 +298,7 @@ any other INIT(x)                          close the receive side, run the
 INIT_ACK(x) with x = te while PENDING      UP, seq 0, ack 0, credits 768
                                            words per channel
 any other INIT_ACK                         ignored
+double error read from the replay buffer   if UP, restart the transmit side
 =========================================  ==================================
 
 An INIT whose y is neither 0 nor te comes from a peer that still holds an
@@ -319,6 +320,12 @@ the lock is released if this port holds it. Flushed words are never
 counted as released. INIT_ACK(x) is sent only after the flush is complete,
 so the peer, which rebuilds its credits at 768 words on that INIT_ACK, can
 never see full credits while old transactions are still queued.
+
+A double error in a replay word or in the stored length of a replay slot
+would fail every resend of that frame alike, so replay cannot recover it.
+A payload word with a double error is sent as read, and its frame ends
+with a wrong FCS. A frame whose length has a double error is not sent.
+The responses in the replay buffer are lost with the restart.
 
 The transmit side is restarted by an INIT only when y is 0, which means
 that the peer's receive side holds no stream of this port. Restarting on

@@ -149,9 +149,10 @@ A frame enters the tx FIFO as a descriptor word, the two header words and
 the payload. The descriptor is the format that ``mac_tx`` reads, with the
 link frame bytes 16 + 8 x payload_words in bits 10:0 and the word count
 2 + payload_words in bits 23:16. ``mac_tx`` pads short frames to 46 bytes.
-Every word is a clean codeword. Header words are encoded with
-``secded_encode`` as they are built, and payload words are the corrected
-words of the replay RAM, passed on unchanged if they hold a double error.
+Header words are encoded with ``secded_encode`` as they are built, and
+payload words are the corrected words of the replay RAM. A payload word
+with a double error is passed on unchanged, so ``mac_tx`` ends its frame
+with a wrong FCS. Every other word is a clean codeword.
 
 The header fields are filled as follows. Ack, nak and both credit fields
 are zero in INIT and INIT_ACK frames, as the specification requires.
@@ -255,6 +256,17 @@ that arrive while a flush is requested or running. An INIT with x = 0 is
 counted as a protocol error. A frame that is being sent at a restart is
 finished, because the MAC is still sending it.
 
+A double error read from the replay buffer for a DATA frame also restarts
+the transmit side while UP, because every resend of the frame would read
+it again. The restart is taken from a registered flag in ``link_tmr`` in
+the cycle after the error is seen. A payload word with a double error is
+sent as read and its frame is finished with a wrong FCS. A slot length
+with a double error is found in the sender before the descriptor, and
+that frame is dropped whole with nothing written to the tx FIFO. The
+restart empties the window, so the responses in the replay buffer are
+lost. Each error is counted in ``stat_replay_double`` and logged as an
+ECC counter event (register map, section 5).
+
 ``port_flush`` must stay high until every unit of the port has raised
 ``flush_done``. ``flush_req`` is only a request and falls as soon as the
 flush has started, so it cannot itself hold the flush.
@@ -314,8 +326,8 @@ Set               Bits   Contents
 ``send_tmr``      29     sender state, frame type (two bits), sequence,
                          length, reads left
 ``out_tmr``       11     read pipeline, skid pointers and count
-``link_tmr``      20     link state, te and its lost flag, re, pending
-                         epoch, flush and INIT flags
+``link_tmr``      21     link state, te and its lost flag, re, pending
+                         epoch, flush and INIT flags, replay restart flag
 ``notice_tmr``    29     resend request, number and test, nak, duplicate
                          ack, last ack sent
 ``timer_tmr``     18     init timer or replay timer counting down, its
@@ -363,6 +375,10 @@ idle with a frame to send            descriptor on ``tx_word`` in t + 4,
                                      first payload read in t + 6, its word
                                      on ``tx_word`` in t + 11
 replay RAM read                      word in the skid buffer in t + 5
+replay RAM read of a double error    ``link_state`` QUIET in t + 6
+idle with a DATA frame to send       if its slot length has a double error,
+                                     frame dropped, ``link_state`` QUIET
+                                     in t + 4
 ===================================  =========================================
 
 11 Out-of-context results
@@ -445,9 +461,17 @@ wrap                300 frames across the sequence wrap with slot reuse
 epoch               te after reset follows the ack_epoch heard in QUIET,
                     INIT ignored while QUIET
 quiesce             ``tx_quiesce`` ends at a frame boundary, ``tx_idle``
+replay_double       two flipped bits in a replay word give one whole resend
+                    with that word, then QUIET, INIT(te + 1) and the next
+                    response on the new epoch
+length_double       two flipped bits in a slot length give no frame, then
+                    QUIET, INIT(te + 1) and the next response on the new
+                    epoch
 ==================  ==========================================================
 
-Seven corruptions of the captured stream and the eight RTL mutants listed
-in ``mutants.tsv`` were each seen to fail their case. The bench does not
-model ``link_rx``, the MAC or the executor, exercises only port 0 of
-``credit_mgr``, and injects no faults into the triplicated copies.
+Seven corruptions of the captured stream and the ten RTL mutants listed
+in ``mutants.tsv`` were each seen to fail their case. The bench flips bits
+of the replay RAM and the length table through the memories made public
+in ``public.vlt``. It does not model ``link_rx``, the MAC or the executor,
+exercises only port 0 of ``credit_mgr``, and injects no faults into the
+triplicated copies.
