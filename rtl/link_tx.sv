@@ -557,17 +557,20 @@ module link_tx
 
         SS_START: sn.state = SS_LENGTH;
 
-        // A DATA frame whose slot length has a double error is dropped
-        // here, before its descriptor, because a frame of the wrong
-        // length would leave with a good FCS.
         SS_LENGTH: begin
-          sn.state = s.ftype == 2'(FT_DATA) && table_word[8] ? SS_IDLE : SS_DESC;
+          sn.state = SS_DESC;
           sn.len   = s.ftype == 2'(FT_DATA) ? table_word[7:0] : 8'd0;
           sn.left  = sn.len;
         end
 
+        // A DATA frame whose slot length has a double error is dropped
+        // before its descriptor, because a frame of the wrong length would
+        // leave with a good FCS. The registered restart flag marks it, which
+        // keeps the length decode off the sender state.
         SS_DESC, SS_HDR0, SS_HDR1: begin
-          if (o.count < 3'(SKID_DEPTH)) begin
+          if (s.state == SS_DESC && l.replay_lost) begin
+            sn.state = SS_IDLE;
+          end else if (o.count < 3'(SKID_DEPTH)) begin
             act_push_hdr[k] = 1'b1;
             sn.state = s.state == SS_DESC ? SS_HDR0 :
                        s.state == SS_HDR0 ? SS_HDR1 :
