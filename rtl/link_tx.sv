@@ -448,11 +448,13 @@ module link_tx
         act_credit_restart[k] = 1'b1;
       end
 
-      // End of a receive flush
+      // End of a receive flush. A pending epoch of 0 marks the flush of a
+      // port restart, which leaves the receive side closed and owes no
+      // INIT_ACK. A peer INIT with epoch 0 is never adopted.
       if (l.flushing && !port_flush && l.adopt) begin
         ln.adopt               = 1'b0;
         ln.re                  = l.pending_re;
-        ln.init_ack_due        = 1'b1;
+        ln.init_ack_due        = l.pending_re != '0;
         nn.sent_ack            = '0;
         act_rx_restart[k]      = 1'b1;
         act_release_restart[k] = 1'b1;
@@ -635,11 +637,25 @@ module link_tx
       // ---------------------------------------------------------------
 
       // A double error in the replay RAM or the length table fails every
-      // resend alike, so it restarts the transmit side in the next cycle.
-      // The word itself leaves unchanged and mac_tx ends its frame with a
-      // wrong FCS.
+      // resend alike, so it restarts the whole port in the next cycle. The
+      // word itself leaves unchanged and mac_tx ends its frame with a wrong
+      // FCS.
       ln.replay_lost = (act_push_ram[k] && ram_double) ||
                        (s.state == SS_LENGTH && s.ftype == 2'(FT_DATA) && table_word[8]);
+
+      // Port restart. The receive side is flushed as for an adopted INIT
+      // but closes with re = 0, so the next INIT carries ack_epoch 0 and
+      // the peer restarts its own transmit side. re is cleared at once
+      // rather than at the end of the flush, because the flush can outlast
+      // QUIET. A flush already requested or running is requested again and
+      // ends this way, and a peer INIT adopted in this cycle is dropped.
+      if (up && l.replay_lost) begin
+        ln.flush_wait   = 1'b1;
+        ln.adopt        = 1'b1;
+        ln.pending_re   = '0;
+        ln.re           = '0;
+        ln.init_ack_due = 1'b0;
+      end
 
       // A restart lets a frame in progress finish, because the MAC is
       // still sending. Only DOWN drops it, and the tx FIFO is flushed
