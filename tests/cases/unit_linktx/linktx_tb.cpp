@@ -346,15 +346,18 @@ struct Bench {
     dut.link_enable = 1;
   }
 
+  // Called while PENDING, it takes the next repeat of INIT.
   unsigned bring_up(unsigned expect_te = 1) {
     const size_t first = frames.size();
+    const bool pending = dut.link_state == LS_PENDING;
     const uint64_t begin = dut.link_state == LS_QUIET ? quiet_since : cycle;
     bool ok = run_until([&] { return !of_type(FT_INIT, first).empty(); }, 1000);
     expect(ok, "no INIT after the quiet interval");
     if (!ok) return 0;
     const Frame init = of_type(FT_INIT, first)[0];
     expect(init.hdr.epoch >= 1 && init.hdr.epoch <= 15, "INIT epoch out of 1..15");
-    expect(init.start - begin >= dut.cfg_init_interval, "INIT before the quiet interval ended");
+    if (!pending)
+      expect(init.start - begin >= dut.cfg_init_interval, "INIT before the quiet interval ended");
     expect(dut.link_state == LS_PENDING, "link not PENDING while sending INIT");
     const unsigned te = init.hdr.epoch;
     if (expect_te) expect(te == expect_te, "INIT epoch not the one expected");
@@ -394,6 +397,29 @@ struct Bench {
     expect(dut.link_state == LS_UP, "INIT_ACK did not bring the link up");
     expect(dut.rsp_avail == 511, "rsp_avail not saturated after bring-up");
     return te;
+  }
+
+  // A port restart asks for a receive flush in the cycle that enters QUIET
+  // and clears re at once. The flush ends with rx_restart and re still 0.
+  void port_restart_begun() {
+    expect(dut.flush_req && dut.rx_hold && !dut.rx_open, "port restart did not request a receive flush");
+    expect(dut.rx_epoch == 0, "receive epoch not cleared by the port restart");
+  }
+
+  void port_restart_flush(unsigned hold) {
+    const unsigned restarts = rx_restarts;
+    dut.port_flush = 1;
+    run(hold);
+    dut.port_flush = 0;
+    run(2);
+    expect(rx_restarts == restarts + 1, "no rx_restart at the end of the port restart flush");
+    expect(dut.rx_epoch == 0 && !dut.rx_open && !dut.rx_hold, "receive side not closed on re = 0 after the flush");
+  }
+
+  // The only INIT_ACK after a port restart is the bring-up answer to INIT(5)
+  void expect_no_restart_ack(size_t mark) {
+    auto acks = of_type(FT_INIT_ACK, mark);
+    expect(acks.size() == 1 && acks[0].hdr.ack_epoch == 5, "INIT_ACK sent for the port restart flush");
   }
 };
 
@@ -828,8 +854,8 @@ static void test_quiesce(Bench &b) {
 }
 
 // Two upsets in one replay word would poison every resend of the frame.
-// The frame leaves once with the double error, and the transmit side
-// then restarts and comes back on the next epoch.
+// The frame leaves once with the double error, and the whole port then
+// restarts, flushes with no INIT_ACK and comes back on the next epoch.
 static void test_replay_double(Bench &b) {
   b.start(100, 300);
   const unsigned te = b.bring_up();
@@ -858,13 +884,18 @@ static void test_replay_double(Bench &b) {
 
   const bool restarted = b.run_until([&] { return b.dut.link_state == LS_QUIET; }, 40);
   b.expect(restarted, "double error in a replay word did not restart the transmit side");
+  b.port_restart_begun();
   b.expect(b.dut.stat_replay_double == 1, "double error not counted once");
   b.expect(b.dut.rsp_avail == 0, "rsp_avail not zero after the restart");
+  b.port_restart_flush(4);
 
   const size_t mark2 = b.frames.size();
   const unsigned next_te = b.bring_up((te % 15) + 1);
   b.expect(b.of_type(FT_DATA, mark2).empty(), "DATA frame sent between the restart and UP");
   b.expect(b.partial.empty(), "frame left unfinished across the restart");
+  auto inits = b.of_type(FT_INIT, mark2);
+  b.expect(!inits.empty() && inits[0].hdr.ack_epoch == 0, "INIT after the port restart not ack_epoch 0");
+  b.expect_no_restart_ack(mark);
   if (!next_te) return;
 
   const size_t mark3 = b.frames.size();
@@ -881,7 +912,9 @@ static void test_replay_double(Bench &b) {
 }
 
 // A slot length with a double error is never sent. The frame is dropped
-// before its descriptor and the transmit side restarts.
+// before its descriptor and the whole port restarts. The flush is held
+// past the quiet interval here, so INIT leaves while it still runs, and a
+// peer INIT inside the flush is ignored.
 static void test_length_double(Bench &b) {
   b.start(100, 300);
   const unsigned te = b.bring_up();
@@ -897,7 +930,24 @@ static void test_length_double(Bench &b) {
   const size_t mark = b.frames.size();
   const bool restarted = b.run_until([&] { return b.dut.link_state == LS_QUIET; }, 700);
   b.expect(restarted, "double error in a slot length did not restart the transmit side");
+  b.port_restart_begun();
   b.expect(b.dut.stat_replay_double == 1, "double error not counted once");
+
+  b.dut.port_flush = 1;
+  const bool init_sent = b.run_until([&] { return !b.of_type(FT_INIT, mark).empty(); }, 400);
+  b.expect(init_sent, "no INIT while the port restart flush runs");
+  if (init_sent) {
+    const Frame init = b.of_type(FT_INIT, mark)[0];
+    b.expect(init.hdr.epoch == (te % 15) + 1 && init.hdr.ack_epoch == 0,
+             "INIT during the port restart flush not INIT(te + 1) with ack_epoch 0");
+  }
+  Header h;
+  h.ftype = FT_INIT;
+  h.epoch = 7;
+  b.peer(h);
+  b.port_restart_flush(20);
+  b.run(40);
+  b.expect(b.of_type(FT_INIT_ACK, mark).empty(), "INIT_ACK sent for the port restart flush");
 
   const unsigned next_te = b.bring_up((te % 15) + 1);
   b.expect(b.of_type(FT_DATA, mark).empty(), "frame sent from a slot length with a double error");
