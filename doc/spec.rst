@@ -298,7 +298,12 @@ any other INIT(x)                          close the receive side, run the
 INIT_ACK(x) with x = te while PENDING      UP, seq 0, ack 0, credits 768
                                            words per channel
 any other INIT_ACK                         ignored
-double error read from the replay buffer   if UP, restart the transmit side
+double error read from the replay buffer   if UP, restart the transmit side,
+                                           set re = 0, close the receive
+                                           side, run the receive flush and
+                                           reset E, R, commit flags and
+                                           release counters. No INIT_ACK
+                                           is sent
 =========================================  ==================================
 
 An INIT whose y is neither 0 nor te comes from a peer that still holds an
@@ -325,7 +330,11 @@ A double error in a replay word or in the stored length of a replay slot
 would fail every resend of that frame alike, so replay cannot recover it.
 A payload word with a double error is sent as read, and its frame ends
 with a wrong FCS. A frame whose length has a double error is not sent.
-The responses in the replay buffer are lost with the restart.
+The port then restarts as after an isolation, without the PHY reset. The
+receive side must restart too, because the peer abandons every transaction
+of the link on the new INIT and would otherwise be sent responses that it
+no longer expects. The next INIT carries y = 0, so the peer also restarts
+its transmit side. The responses in the replay buffer are lost.
 
 The transmit side is restarted by an INIT only when y is 0, which means
 that the peer's receive side holds no stream of this port. Restarting on

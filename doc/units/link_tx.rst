@@ -256,16 +256,26 @@ that arrive while a flush is requested or running. An INIT with x = 0 is
 counted as a protocol error. A frame that is being sent at a restart is
 finished, because the MAC is still sending it.
 
-A double error read from the replay buffer for a DATA frame also restarts
-the transmit side while UP, because every resend of the frame would read
-it again. The restart is taken from a registered flag in ``link_tmr`` in
-the cycle after the error is seen. A payload word with a double error is
-sent as read and its frame is finished with a wrong FCS. A slot length
-with a double error is found in the sender before the descriptor, and
-that frame is dropped whole with nothing written to the tx FIFO. The
-restart empties the window, so the responses in the replay buffer are
-lost. Each error is counted in ``stat_replay_double`` and logged as an
-ECC counter event (register map, section 5).
+A double error read from the replay buffer for a DATA frame restarts the
+whole port while UP, because every resend of the frame would read it
+again. The restart is taken from a registered flag in ``link_tmr`` in the
+cycle after the error is seen. In that cycle the transmit side restarts,
+re is cleared, and a receive flush is requested as for an accepted INIT
+with a pending epoch of 0. When ``port_flush`` falls, ``rx_restart`` and
+``release_restart`` are strobed, re stays 0 and no INIT_ACK is owed. An
+INIT_ACK owed before the restart is dropped. Because re is cleared at the
+restart, the next INIT carries ack_epoch 0 even if the flush outlasts
+QUIET. A flush that is already requested or running is requested again
+and ends in the same way, and a peer INIT accepted in the cycle of the
+restart is dropped. The peer repeats its INIT at every init interval.
+
+A payload word with a double error is sent as read and its frame is
+finished with a wrong FCS. A slot length with a double error is found in
+the sender before the descriptor, and that frame is dropped whole with
+nothing written to the tx FIFO. The restart empties the window, so the
+responses in the replay buffer are lost. Each error is counted in
+``stat_replay_double`` and logged as an ECC counter event (register map,
+section 5).
 
 ``port_flush`` must stay high until every unit of the port has raised
 ``flush_done``. ``flush_req`` is only a request and falls as soon as the
@@ -375,10 +385,11 @@ idle with a frame to send            descriptor on ``tx_word`` in t + 4,
                                      first payload read in t + 6, its word
                                      on ``tx_word`` in t + 11
 replay RAM read                      word in the skid buffer in t + 5
-replay RAM read of a double error    ``link_state`` QUIET in t + 6
+replay RAM read of a double error    ``link_state`` QUIET, ``flush_req``,
+                                     ``rx_hold`` and re = 0 in t + 6
 idle with a DATA frame to send       if its slot length has a double error,
                                      frame dropped, ``link_state`` QUIET
-                                     in t + 4
+                                     and ``flush_req`` in t + 4
 ===================================  =========================================
 
 11 Out-of-context results
@@ -462,14 +473,17 @@ epoch               te after reset follows the ack_epoch heard in QUIET,
                     INIT ignored while QUIET
 quiesce             ``tx_quiesce`` ends at a frame boundary, ``tx_idle``
 replay_double       two flipped bits in a replay word give one whole resend
-                    with that word, then QUIET, INIT(te + 1) and the next
-                    response on the new epoch
+                    with that word, then QUIET with a receive flush and
+                    re = 0, ``rx_restart`` at its end, no INIT_ACK,
+                    INIT(te + 1) with ack_epoch 0 and the next response on
+                    the new epoch
 length_double       two flipped bits in a slot length give no frame, then
-                    QUIET, INIT(te + 1) and the next response on the new
-                    epoch
+                    the same port restart with the flush held past QUIET.
+                    The INIT sent during the flush carries ack_epoch 0 and
+                    a peer INIT inside the flush is ignored
 ==================  ==========================================================
 
-Seven corruptions of the captured stream and the ten RTL mutants listed
+Seven corruptions of the captured stream and the thirteen RTL mutants listed
 in ``mutants.tsv`` were each seen to fail their case. The bench flips bits
 of the replay RAM and the length table through the memories made public
 in ``public.vlt``. It does not model ``link_rx``, the MAC or the executor,
