@@ -142,7 +142,11 @@ module link_tx
     logic        adopt;
     logic        init_due;
     logic        init_ack_due;
-    logic        replay_lost;     // DATA frame read with a double error
+    logic        double_read;     // DATA frame read with a double error
+    logic        strike;          // a read of strike_seq gave a double error
+    logic        strike_armed;    // that read came before the current one
+    logic [7:0]  strike_seq;
+    logic        replay_lost;     // second double error on one frame
   } link_s;
 
   // The timer counts down. Its load and its zero test are registered
@@ -318,7 +322,7 @@ module link_tx
     logic [2:0] reads_pending;
     logic       up, te_match, init_open, link_fields, accept_rsp, rsp_end, room, push, pop, all_acked;
     logic [5:0] reserved_next;
-    logic       restart_tx, resend_started, expired, reload;
+    logic       restart_tx, resend_started, expired, reload, strike_live;
 
     always_comb begin
       wn = w;  pn = p;  sn = s;  on = o;  ln = l;  nn = n;  tn = t;
@@ -567,10 +571,11 @@ module link_tx
 
         // A DATA frame whose slot length has a double error is dropped
         // before its descriptor, because a frame of the wrong length would
-        // leave with a good FCS. The registered restart flag marks it, which
-        // keeps the length decode off the sender state.
+        // leave with a good FCS. The registered double error flag marks it,
+        // which keeps the length decode off the sender state. No replay
+        // word is read while a frame starts, so the flag here is the length.
         SS_DESC, SS_HDR0, SS_HDR1: begin
-          if (s.state == SS_DESC && l.replay_lost) begin
+          if (s.state == SS_DESC && l.double_read) begin
             sn.state = SS_IDLE;
           end else if (o.count < 3'(SKID_DEPTH)) begin
             act_push_hdr[k] = 1'b1;
@@ -636,12 +641,27 @@ module link_tx
       //  Restarts
       // ---------------------------------------------------------------
 
-      // A double error in the replay RAM or the length table fails every
-      // resend alike, so it restarts the whole port in the next cycle. The
-      // word itself leaves unchanged and mac_tx ends its frame with a wrong
-      // FCS.
-      ln.replay_lost = (act_push_ram[k] && ram_double) ||
+      // A double error read from the replay RAM or the length table
+      // restarts the whole port only when an earlier read of the same
+      // frame gave one too. rd_double and the length register are not
+      // triplicated, so one upset can fake a single read, and the resend
+      // by nak or timeout reads the frame again. A poisoned word leaves
+      // unchanged and mac_tx ends its frame with a wrong FCS.
+      ln.double_read = (act_push_ram[k] && ram_double) ||
                        (s.state == SS_LENGTH && s.ftype == 2'(FT_DATA) && table_word[8]);
+
+      // Strike of the frame read last cycle. s.seq still names it, because
+      // the next frame starts only after the read pipeline has drained.
+      strike_live = within_window(l.strike_seq - w.una) && within_window(w.snd + ~l.strike_seq);
+      if (!strike_live) ln.strike = 1'b0;
+      if (s.state == SS_START) ln.strike_armed = 1'b1;
+
+      ln.replay_lost = l.double_read && l.strike && l.strike_armed && l.strike_seq == s.seq;
+      if (l.double_read && !(l.strike && l.strike_seq == s.seq)) begin
+        ln.strike       = 1'b1;
+        ln.strike_armed = 1'b0;
+        ln.strike_seq   = s.seq;
+      end
 
       // Port restart. The receive side is flushed as for an adopted INIT
       // but closes with re = 0, so the next INIT carries ack_epoch 0 and
@@ -667,6 +687,7 @@ module link_tx
         pn.fill          = '0;
         pn.tail          = 8'd2;
         nn.resend_due    = 1'b0;
+        ln.strike        = 1'b0;
         reload           = 1'b1;
       end
 
@@ -697,6 +718,7 @@ module link_tx
         ln.adopt        = 1'b0;
         ln.init_due     = 1'b0;
         ln.init_ack_due = 1'b0;
+        ln.strike       = 1'b0;
         wn              = '0;
         pn.fill         = '0;
         pn.tail         = 8'd2;
