@@ -122,6 +122,7 @@ struct Bench {
   std::mt19937        rng{1};
   bool                stall = false;     // random tx FIFO back-pressure
   bool                accept_double = false;
+  bool                upset_double  = false;   // set rd_double under the next replay word
   std::string         plant;             // monitor corruption for checker tests
   int                 failures = 0;
   std::string         test;
@@ -160,6 +161,7 @@ struct Bench {
     dut.clk = 1;
     dut.eval();
     cycle++;
+    if (upset_double) upset_rd_double();
     if (dut.link_state == LS_QUIET && last_state != LS_QUIET) quiet_since = cycle;
     last_state = dut.link_state;
 
@@ -272,6 +274,15 @@ struct Bench {
 
   void flip_length(unsigned slot, uint32_t mask) {
     flip_entry(find_memory("transmitter", "length_ram"), slot, mask);
+  }
+
+  // One upset of the rd_double flip-flop while a clean replay word is
+  // pushed. It holds until the next edge, as a real upset would.
+  void upset_rd_double() {
+    const uint8_t *push = static_cast<const uint8_t *>(find_memory("transmitter", "act_push_ram")->datap());
+    if (!push[0]) return;
+    *static_cast<uint8_t *>(find_memory("replay_ram", "rd_double")->datap()) = 1;
+    upset_double = false;
   }
 
   // ---------------------------------------------------------------
@@ -853,9 +864,12 @@ static void test_quiesce(Bench &b) {
   b.expect(b.of_type(FT_DATA, first).size() == 2, "frames not sent after tx_quiesce fell");
 }
 
-// Two upsets in one replay word would poison every resend of the frame.
-// The frame leaves once with the double error, and the whole port then
-// restarts, flushes with no INIT_ACK and comes back on the next epoch.
+// A double error read restarts the port only when a resend of the same
+// frame reads it again. A one-cycle upset of rd_double on the first
+// resend of frame 0 is counted and nothing else. Two upsets in one
+// replay word of frame 1 poison its first resend without a restart, and
+// the second resend restarts the whole port, which flushes with no
+// INIT_ACK and comes back on the next epoch.
 static void test_replay_double(Bench &b) {
   b.start(100, 300);
   const unsigned te = b.bring_up();
@@ -867,12 +881,38 @@ static void test_replay_double(Bench &b) {
   b.expect(sent.size() == 1 && sent[0].doubles == 0, "frame 0 not sent clean");
   if (sent.size() != 1) return;
 
-  b.flip_replay(0, 4, 0x3);
+  // Transient on frame 0
+  const uint64_t quiet_before = b.quiet_since;
+  b.upset_double = true;
+  size_t mark = b.frames.size();
+  b.run_until([&] { return b.of_type(FT_DATA, mark).size() >= 2; }, 800);
+  auto resends = b.of_type(FT_DATA, mark);
+  b.expect(!b.upset_double, "rd_double upset never applied");
+  b.expect(resends.size() == 2 && resends[0].hdr.seq == 0 && resends[1].hdr.seq == 0,
+           "frame 0 not resent twice at the timeout");
+  for (const Frame &f : resends)
+    b.expect(f.doubles == 0 && f.payload == sent[0].payload, "resend of frame 0 not clean");
+  b.expect(b.dut.stat_replay_double == 1, "rd_double upset not counted once");
+  b.expect(b.dut.link_state == LS_UP && b.quiet_since == quiet_before,
+           "one rd_double upset restarted the port");
+
+  // Persistent double error in frame 1
+  b.peer_ack(te, 1);
+  mark = b.frames.size();
+  b.respond(8);
+  b.drain_stream();
+  b.run(60);
+  sent = b.of_type(FT_DATA, mark);
+  b.expect(sent.size() == 1 && sent[0].hdr.seq == 1 && sent[0].doubles == 0, "frame 1 not sent clean");
+  if (sent.size() != 1) return;
+
+  b.flip_replay(1, 4, 0x3);
   b.accept_double = true;
-  const size_t mark = b.frames.size();
+  mark = b.frames.size();
   b.run_until([&] { return !b.of_type(FT_DATA, mark).empty(); }, 700);
+  b.run(40);
   auto poisoned = b.of_type(FT_DATA, mark);
-  b.expect(poisoned.size() == 1 && poisoned[0].hdr.seq == 0, "frame 0 not resent at the timeout");
+  b.expect(poisoned.size() == 1 && poisoned[0].hdr.seq == 1, "frame 1 not resent at the timeout");
   if (poisoned.empty()) return;
   b.expect(poisoned[0].doubles == 1, "resend does not carry the double error");
   b.expect(poisoned[0].payload.size() == 10, "resend cut short");
@@ -881,11 +921,17 @@ static void test_replay_double(Bench &b) {
     expected[4] ^= 0x3;
     b.expect(poisoned[0].payload == expected, "resend payload differs beyond the flipped bits");
   }
+  b.expect(b.dut.link_state == LS_UP && b.quiet_since == quiet_before,
+           "first double error read of frame 1 restarted the port");
 
+  b.run_until([&] { return b.of_type(FT_DATA, mark).size() >= 2; }, 700);
+  poisoned = b.of_type(FT_DATA, mark);
+  b.expect(poisoned.size() == 2 && poisoned[1].hdr.seq == 1 && poisoned[1].doubles == 1,
+           "second resend of frame 1 missing or clean");
   const bool restarted = b.run_until([&] { return b.dut.link_state == LS_QUIET; }, 40);
-  b.expect(restarted, "double error in a replay word did not restart the transmit side");
+  b.expect(restarted, "second double error read of frame 1 did not restart the port");
   b.port_restart_begun();
-  b.expect(b.dut.stat_replay_double == 1, "double error not counted once");
+  b.expect(b.dut.stat_replay_double == 3, "double errors not counted once per read");
   b.expect(b.dut.rsp_avail == 0, "rsp_avail not zero after the restart");
   b.port_restart_flush(4);
 
@@ -908,13 +954,15 @@ static void test_replay_double(Bench &b) {
     b.expect(fresh[0].hdr.seq == 0 && fresh[0].hdr.epoch == next_te, "new frame not seq 0 of the new epoch");
     b.expect(fresh[0].doubles == 0 && fresh[0].payload == slot, "new frame payload wrong");
   }
-  b.expect(b.dut.stat_replay_double == 1, "double errors counted after the restart");
+  b.expect(b.dut.stat_replay_double == 3, "double errors counted after the restart");
 }
 
 // A slot length with a double error is never sent. The frame is dropped
-// before its descriptor and the whole port restarts. The flush is held
-// past the quiet interval here, so INIT leaves while it still runs, and a
-// peer INIT inside the flush is ignored.
+// before its descriptor, and the replay timer reads the length again. A
+// length of frame 0 that reads clean again is sent with no restart. A
+// persistent one on frame 1 restarts the whole port at its second read.
+// The flush is held past the quiet interval here, so INIT leaves while
+// it still runs, and a peer INIT inside the flush is ignored.
 static void test_length_double(Bench &b) {
   b.start(100, 300);
   const unsigned te = b.bring_up();
@@ -926,12 +974,42 @@ static void test_length_double(Bench &b) {
   b.expect(sent.size() == 1 && sent[0].payload.size() == 6, "frame 0 not sent with 6 words");
   if (sent.size() != 1) return;
 
+  // Transient on frame 0
+  const uint64_t quiet_before = b.quiet_since;
   b.flip_length(0, 0x3);
-  const size_t mark = b.frames.size();
-  const bool restarted = b.run_until([&] { return b.dut.link_state == LS_QUIET; }, 700);
-  b.expect(restarted, "double error in a slot length did not restart the transmit side");
-  b.port_restart_begun();
+  size_t mark = b.frames.size();
+  bool read = b.run_until([&] { return b.dut.stat_replay_double == 1; }, 700);
+  b.expect(read, "double error in the length of frame 0 not read at the timeout");
+  b.flip_length(0, 0x3);
+  b.run_until([&] { return !b.of_type(FT_DATA, mark).empty(); }, 700);
+  auto resent = b.of_type(FT_DATA, mark);
+  b.expect(resent.size() == 1 && resent[0].hdr.seq == 0 && resent[0].payload == sent[0].payload,
+           "frame 0 not resent whole after its length read clean");
+  b.expect(b.dut.link_state == LS_UP && b.quiet_since == quiet_before,
+           "one double error read of a length restarted the port");
   b.expect(b.dut.stat_replay_double == 1, "double error not counted once");
+
+  // Persistent double error in the length of frame 1
+  b.peer_ack(te, 1);
+  mark = b.frames.size();
+  b.respond(4);
+  b.drain_stream();
+  b.run(60);
+  sent = b.of_type(FT_DATA, mark);
+  b.expect(sent.size() == 1 && sent[0].hdr.seq == 1, "frame 1 not sent");
+  if (sent.size() != 1) return;
+
+  b.flip_length(1, 0x3);
+  mark = b.frames.size();
+  read = b.run_until([&] { return b.dut.stat_replay_double == 2; }, 700);
+  b.expect(read, "double error in the length of frame 1 not read at the timeout");
+  b.run(40);
+  b.expect(b.dut.link_state == LS_UP && b.quiet_since == quiet_before,
+           "first double error read of the length of frame 1 restarted the port");
+  const bool restarted = b.run_until([&] { return b.dut.link_state == LS_QUIET; }, 700);
+  b.expect(restarted, "second double error read of a length did not restart the port");
+  b.port_restart_begun();
+  b.expect(b.dut.stat_replay_double == 3, "double errors not counted once per read");
 
   b.dut.port_flush = 1;
   const bool init_sent = b.run_until([&] { return !b.of_type(FT_INIT, mark).empty(); }, 400);
