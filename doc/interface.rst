@@ -112,10 +112,10 @@ are assumed.
 The engine never asserts TX_ER. A frame that cannot be sent whole,
 because the transmit FIFO ran dry or a word had an uncorrectable error, is
 ended with a wrong FCS so that the neighbor drops it, and it is recovered
-by replay. An uncorrectable error read from the replay buffer would recur
-in every resend, so it restarts both sides of the port instead
-(specification, section 3.1), and the responses held for that link are
-lost. Frames are separated by at least 12 bytes of idle. On receive,
+by replay. An uncorrectable error that a resend reads again from the
+replay buffer would recur in every resend, so it restarts both sides of
+the port instead (specification, section 3.1), and the responses held for
+that link are lost. Frames are separated by at least 12 bytes of idle. On receive,
 RX_ER counts as an alignment error and the frame is dropped whole. The
 receiver needs at least three idle bytes between frames, and the next
 frame is lost after a shorter gap (``doc/units/mac.rst``, section 5).
@@ -305,8 +305,8 @@ A neighbor may assume the points of section 3.7 of the specification.
 Seen from the link, a restart of either transmit side abandons every
 transaction the neighbor has outstanding on that link. Each of them was
 executed once or not at all, and the engine sends no response to it after
-its own INIT or INIT_ACK. A double error read from the engine's replay
-buffer restarts both sides of the engine's port, and the INIT that follows
+its own INIT or INIT_ACK. A double error read twice from the engine's
+replay buffer restarts both sides of the engine's port, and the INIT that follows
 carries ack_epoch 0, so the neighbor restarts its transmit side as well. A
 reset of the mem domain alone does not end an epoch. Its transactions are
 ended as the specification, section 6.1, states.

@@ -298,7 +298,7 @@ any other INIT(x)                          close the receive side, run the
 INIT_ACK(x) with x = te while PENDING      UP, seq 0, ack 0, credits 768
                                            words per channel
 any other INIT_ACK                         ignored
-double error read from the replay buffer   if UP, restart the transmit side,
+second double error read of one frame      if UP, restart the transmit side,
                                            set re = 0, close the receive
                                            side, run the receive flush and
                                            reset E, R, commit flags and
@@ -329,8 +329,13 @@ never see full credits while old transactions are still queued.
 A double error in a replay word or in the stored length of a replay slot
 would fail every resend of that frame alike, so replay cannot recover it.
 A payload word with a double error is sent as read, and its frame ends
-with a wrong FCS. A frame whose length has a double error is not sent.
-The port then restarts as after an isolation, without the PHY reset. The
+with a wrong FCS. A frame whose length has a double error is not sent,
+and the replay timer resends it later. The first such read of a frame is
+only noted, because one upset of the decoder flag can cause it. A double
+error on a later read of the same frame, by a nak or timeout resend,
+restarts the port. One on another frame moves the note to that frame, and
+the note is cleared when the frame is acknowledged. The port restarts as
+after an isolation, without the PHY reset. The
 receive side must restart too, because the peer abandons every transaction
 of the link on the new INIT and would otherwise be sent responses that it
 no longer expects. The next INIT carries y = 0, so the peer also restarts

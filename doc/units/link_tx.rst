@@ -256,10 +256,15 @@ that arrive while a flush is requested or running. An INIT with x = 0 is
 counted as a protocol error. A frame that is being sent at a restart is
 finished, because the MAC is still sending it.
 
-A double error read from the replay buffer for a DATA frame restarts the
-whole port while UP, because every resend of the frame would read it
-again. The restart is taken from a registered flag in ``link_tmr`` in the
-cycle after the error is seen. In that cycle the transmit side restarts,
+A double error read from the replay buffer for a DATA frame is first
+registered as a flag in ``link_tmr``. In the next cycle it sets a strike
+on the sequence of the frame being read, or, if the strike is already set
+on that frame from an earlier read, sets the restart flag. A double error
+on another frame moves the strike, and the strike is cleared when A
+passes it, on a restart and in DOWN. ``rd_double`` of the replay RAM and
+the registered slot length are single registers, so one upset can give one
+false double error read but never a restart. The restart flag acts in the
+following cycle, while UP. In that cycle the transmit side restarts,
 re is cleared, and a receive flush is requested as for an accepted INIT
 with a pending epoch of 0. When ``port_flush`` falls, ``rx_restart`` and
 ``release_restart`` are strobed, re stays 0 and no INIT_ACK is owed. An
@@ -272,7 +277,9 @@ restart is dropped. The peer repeats its INIT at every init interval.
 A payload word with a double error is sent as read and its frame is
 finished with a wrong FCS. A slot length with a double error is found in
 the sender before the descriptor, and that frame is dropped whole with
-nothing written to the tx FIFO. The restart empties the window, so the
+nothing written to the tx FIFO. The frame stays in [A, N), so the replay
+timer keeps running and resends it, or frame A ahead of it, when it
+expires. The restart empties the window, so the
 responses in the replay buffer are lost. Each error is counted in
 ``stat_replay_double`` and logged as an ECC counter event (register map,
 section 5).
@@ -336,8 +343,9 @@ Set               Bits   Contents
 ``send_tmr``      29     sender state, frame type (two bits), sequence,
                          length, reads left
 ``out_tmr``       11     read pipeline, skid pointers and count
-``link_tmr``      21     link state, te and its lost flag, re, pending
-                         epoch, flush and INIT flags, replay restart flag
+``link_tmr``      32     link state, te and its lost flag, re, pending
+                         epoch, flush and INIT flags, double error flag,
+                         strike flag, armed flag and sequence, restart flag
 ``notice_tmr``    29     resend request, number and test, nak, duplicate
                          ack, last ack sent
 ``timer_tmr``     18     init timer or replay timer counting down, its
@@ -385,11 +393,13 @@ idle with a frame to send            descriptor on ``tx_word`` in t + 4,
                                      first payload read in t + 6, its word
                                      on ``tx_word`` in t + 11
 replay RAM read                      word in the skid buffer in t + 5
-replay RAM read of a double error    ``link_state`` QUIET, ``flush_req``,
-                                     ``rx_hold`` and re = 0 in t + 6
+replay RAM read of a double error    on the second read of one frame,
+                                     ``link_state`` QUIET, ``flush_req``,
+                                     ``rx_hold`` and re = 0 in t + 7
 idle with a DATA frame to send       if its slot length has a double error,
-                                     frame dropped, ``link_state`` QUIET
-                                     and ``flush_req`` in t + 4
+                                     frame dropped, and on the second read
+                                     of one frame ``link_state`` QUIET and
+                                     ``flush_req`` in t + 5
 ===================================  =========================================
 
 11 Out-of-context results
@@ -472,20 +482,24 @@ wrap                300 frames across the sequence wrap with slot reuse
 epoch               te after reset follows the ack_epoch heard in QUIET,
                     INIT ignored while QUIET
 quiesce             ``tx_quiesce`` ends at a frame boundary, ``tx_idle``
-replay_double       two flipped bits in a replay word give one whole resend
-                    with that word, then QUIET with a receive flush and
+replay_double       one upset of ``rd_double`` under a resend is counted
+                    and restarts nothing. Two flipped bits in a replay word
+                    give a whole resend with that word and no restart, and
+                    the second resend gives QUIET with a receive flush and
                     re = 0, ``rx_restart`` at its end, no INIT_ACK,
                     INIT(te + 1) with ack_epoch 0 and the next response on
                     the new epoch
-length_double       two flipped bits in a slot length give no frame, then
-                    the same port restart with the flush held past QUIET.
-                    The INIT sent during the flush carries ack_epoch 0 and
-                    a peer INIT inside the flush is ignored
+length_double       two flipped bits in a slot length give no frame, and
+                    the frame is sent whole with no restart once the length
+                    reads clean again. A persistent length error gives the
+                    same port restart at its second read, with the flush
+                    held past QUIET. The INIT sent during the flush carries
+                    ack_epoch 0 and a peer INIT inside the flush is ignored
 ==================  ==========================================================
 
-Seven corruptions of the captured stream and the thirteen RTL mutants listed
+Seven corruptions of the captured stream and the fifteen RTL mutants listed
 in ``mutants.tsv`` were each seen to fail their case. The bench flips bits
-of the replay RAM and the length table through the memories made public
-in ``public.vlt``. It does not model ``link_rx``, the MAC or the executor,
+of the replay RAM and the length table, and sets ``rd_double``, through
+the signals made public in ``public.vlt``. It does not model ``link_rx``, the MAC or the executor,
 exercises only port 0 of ``credit_mgr``, and injects no faults into the
 triplicated copies.
