@@ -259,8 +259,9 @@ finished, because the MAC is still sending it.
 A double error read from the replay buffer for a DATA frame is first
 registered as a flag in ``link_tmr``. In the next cycle it sets a strike
 on the sequence of the frame being read, or, if the strike is already set
-on that frame from an earlier read, sets the restart flag. A double error
-on another frame moves the strike, and the strike is cleared when A
+on that frame from an earlier read, sets the restart flag. Further double
+errors within the same read of a frame do not count. A double error on
+another frame moves the strike, and the strike is cleared when A
 passes it, on a restart and in DOWN. ``rd_double`` of the replay RAM and
 the registered slot length are single registers, so one upset can give one
 false double error read but never a restart. The restart flag acts in the
