@@ -484,8 +484,9 @@ epoch               te after reset follows the ack_epoch heard in QUIET,
                     INIT ignored while QUIET
 quiesce             ``tx_quiesce`` ends at a frame boundary, ``tx_idle``
 replay_double       one upset of ``rd_double`` under a resend is counted
-                    and restarts nothing. Two flipped bits in a replay word
-                    give a whole resend with that word and no restart, and
+                    and restarts nothing. Two flipped bits in each of two
+                    replay words give a whole resend with those words and
+                    no restart, and
                     the second resend gives QUIET with a receive flush and
                     re = 0, ``rx_restart`` at its end, no INIT_ACK,
                     INIT(te + 1) with ack_epoch 0 and the next response on
@@ -498,7 +499,7 @@ length_double       two flipped bits in a slot length give no frame, and
                     ack_epoch 0 and a peer INIT inside the flush is ignored
 ==================  ==========================================================
 
-Seven corruptions of the captured stream and the fifteen RTL mutants listed
+Seven corruptions of the captured stream and the sixteen RTL mutants listed
 in ``mutants.tsv`` were each seen to fail their case. The bench flips bits
 of the replay RAM and the length table, and sets ``rd_double``, through
 the signals made public in ``public.vlt``. It does not model ``link_rx``, the MAC or the executor,

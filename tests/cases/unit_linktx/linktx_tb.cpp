@@ -866,9 +866,9 @@ static void test_quiesce(Bench &b) {
 
 // A double error read restarts the port only when a resend of the same
 // frame reads it again. A one-cycle upset of rd_double on the first
-// resend of frame 0 is counted and nothing else. Two upsets in one
-// replay word of frame 1 poison its first resend without a restart, and
-// the second resend restarts the whole port, which flushes with no
+// resend of frame 0 is counted and nothing else. Two upsets in each of
+// two replay words of frame 1 poison its first resend without a restart,
+// and the second resend restarts the whole port, which flushes with no
 // INIT_ACK and comes back on the next epoch.
 static void test_replay_double(Bench &b) {
   b.start(100, 300);
@@ -907,6 +907,7 @@ static void test_replay_double(Bench &b) {
   if (sent.size() != 1) return;
 
   b.flip_replay(1, 4, 0x3);
+  b.flip_replay(1, 6, 0x3);
   b.accept_double = true;
   mark = b.frames.size();
   b.run_until([&] { return !b.of_type(FT_DATA, mark).empty(); }, 700);
@@ -914,11 +915,12 @@ static void test_replay_double(Bench &b) {
   auto poisoned = b.of_type(FT_DATA, mark);
   b.expect(poisoned.size() == 1 && poisoned[0].hdr.seq == 1, "frame 1 not resent at the timeout");
   if (poisoned.empty()) return;
-  b.expect(poisoned[0].doubles == 1, "resend does not carry the double error");
+  b.expect(poisoned[0].doubles == 2, "resend does not carry both double errors");
   b.expect(poisoned[0].payload.size() == 10, "resend cut short");
   if (poisoned[0].payload.size() == 10) {
     std::vector<uint64_t> expected = sent[0].payload;
     expected[4] ^= 0x3;
+    expected[6] ^= 0x3;
     b.expect(poisoned[0].payload == expected, "resend payload differs beyond the flipped bits");
   }
   b.expect(b.dut.link_state == LS_UP && b.quiet_since == quiet_before,
@@ -926,12 +928,12 @@ static void test_replay_double(Bench &b) {
 
   b.run_until([&] { return b.of_type(FT_DATA, mark).size() >= 2; }, 700);
   poisoned = b.of_type(FT_DATA, mark);
-  b.expect(poisoned.size() == 2 && poisoned[1].hdr.seq == 1 && poisoned[1].doubles == 1,
+  b.expect(poisoned.size() == 2 && poisoned[1].hdr.seq == 1 && poisoned[1].doubles == 2,
            "second resend of frame 1 missing or clean");
   const bool restarted = b.run_until([&] { return b.dut.link_state == LS_QUIET; }, 40);
   b.expect(restarted, "second double error read of frame 1 did not restart the port");
   b.port_restart_begun();
-  b.expect(b.dut.stat_replay_double == 3, "double errors not counted once per read");
+  b.expect(b.dut.stat_replay_double == 5, "double errors not counted once per word read");
   b.expect(b.dut.rsp_avail == 0, "rsp_avail not zero after the restart");
   b.port_restart_flush(4);
 
@@ -954,7 +956,7 @@ static void test_replay_double(Bench &b) {
     b.expect(fresh[0].hdr.seq == 0 && fresh[0].hdr.epoch == next_te, "new frame not seq 0 of the new epoch");
     b.expect(fresh[0].doubles == 0 && fresh[0].payload == slot, "new frame payload wrong");
   }
-  b.expect(b.dut.stat_replay_double == 3, "double errors counted after the restart");
+  b.expect(b.dut.stat_replay_double == 5, "double errors counted after the restart");
 }
 
 // A slot length with a double error is never sent. The frame is dropped
