@@ -486,11 +486,10 @@ quiesce             ``tx_quiesce`` ends at a frame boundary, ``tx_idle``
 replay_double       one upset of ``rd_double`` under a resend is counted
                     and restarts nothing. Two flipped bits in each of two
                     replay words give a whole resend with those words and
-                    no restart, and
-                    the second resend gives QUIET with a receive flush and
-                    re = 0, ``rx_restart`` at its end, no INIT_ACK,
-                    INIT(te + 1) with ack_epoch 0 and the next response on
-                    the new epoch
+                    no restart, and the second resend gives QUIET with a
+                    receive flush and re = 0, ``rx_restart`` at its end, no
+                    INIT_ACK, INIT(te + 1) with ack_epoch 0 and the next
+                    response on the new epoch
 length_double       two flipped bits in a slot length give no frame, and
                     the frame is sent whole with no restart once the length
                     reads clean again. A persistent length error gives the
