@@ -142,6 +142,11 @@ module link_tx
     logic        adopt;
     logic        init_due;
     logic        init_ack_due;
+    logic        double_read;     // DATA frame read with a double error
+    logic        strike;          // a read of strike_seq gave a double error
+    logic        strike_armed;    // that read came before the current one
+    logic [7:0]  strike_seq;
+    logic        replay_lost;     // second double error on one frame
   } link_s;
 
   // The timer counts down. Its load and its zero test are registered
@@ -317,7 +322,7 @@ module link_tx
     logic [2:0] reads_pending;
     logic       up, te_match, init_open, link_fields, accept_rsp, rsp_end, room, push, pop, all_acked;
     logic [5:0] reserved_next;
-    logic       restart_tx, resend_started, expired, reload;
+    logic       restart_tx, resend_started, expired, reload, strike_live;
 
     always_comb begin
       wn = w;  pn = p;  sn = s;  on = o;  ln = l;  nn = n;  tn = t;
@@ -348,7 +353,7 @@ module link_tx
       up          = l.state == LS_UP;
       te_match    = rx_h0.ack_epoch == l.te;
       init_open   = (l.state == LS_PENDING || up) && !l.flush_wait && !l.flushing;
-      restart_tx  = hdr_restart && up && !l.flush_wait && !l.flushing;
+      restart_tx  = up && ((hdr_restart && !l.flush_wait && !l.flushing) || l.replay_lost);
       expired     = t.zero && !t.load;
       waiting     = w.nxt != w.snd;
       wn.moved    = 1'b0;
@@ -447,11 +452,13 @@ module link_tx
         act_credit_restart[k] = 1'b1;
       end
 
-      // End of a receive flush
+      // End of a receive flush. A pending epoch of 0 marks the flush of a
+      // port restart, which leaves the receive side closed and owes no
+      // INIT_ACK. A peer INIT with epoch 0 is never adopted.
       if (l.flushing && !port_flush && l.adopt) begin
         ln.adopt               = 1'b0;
         ln.re                  = l.pending_re;
-        ln.init_ack_due        = 1'b1;
+        ln.init_ack_due        = l.pending_re != '0;
         nn.sent_ack            = '0;
         act_rx_restart[k]      = 1'b1;
         act_release_restart[k] = 1'b1;
@@ -562,8 +569,15 @@ module link_tx
           sn.left  = sn.len;
         end
 
+        // A DATA frame whose slot length has a double error is dropped
+        // before its descriptor, because a frame of the wrong length would
+        // leave with a good FCS. The registered double error flag marks it,
+        // which keeps the length decode off the sender state. No replay
+        // word is read while a frame starts, so the flag here is the length.
         SS_DESC, SS_HDR0, SS_HDR1: begin
-          if (o.count < 3'(SKID_DEPTH)) begin
+          if (s.state == SS_DESC && l.double_read) begin
+            sn.state = SS_IDLE;
+          end else if (o.count < 3'(SKID_DEPTH)) begin
             act_push_hdr[k] = 1'b1;
             sn.state = s.state == SS_DESC ? SS_HDR0 :
                        s.state == SS_HDR0 ? SS_HDR1 :
@@ -627,6 +641,42 @@ module link_tx
       //  Restarts
       // ---------------------------------------------------------------
 
+      // A double error read from the replay RAM or the length table
+      // restarts the whole port only when an earlier read of the same
+      // frame gave one too. rd_double and the length register are not
+      // triplicated, so one upset can fake a single read, and the resend
+      // by nak or timeout reads the frame again. A poisoned word leaves
+      // unchanged and mac_tx ends its frame with a wrong FCS.
+      ln.double_read = (act_push_ram[k] && ram_double) ||
+                       (s.state == SS_LENGTH && s.ftype == 2'(FT_DATA) && table_word[8]);
+
+      // Strike of the frame read last cycle. s.seq still names it, because
+      // the next frame starts only after the read pipeline has drained.
+      strike_live = within_window(l.strike_seq - w.una) && within_window(w.snd + ~l.strike_seq);
+      if (!strike_live) ln.strike = 1'b0;
+      if (s.state == SS_START) ln.strike_armed = 1'b1;
+
+      ln.replay_lost = l.double_read && l.strike && l.strike_armed && l.strike_seq == s.seq;
+      if (l.double_read && !(l.strike && l.strike_seq == s.seq)) begin
+        ln.strike       = 1'b1;
+        ln.strike_armed = 1'b0;
+        ln.strike_seq   = s.seq;
+      end
+
+      // Port restart. The receive side is flushed as for an adopted INIT
+      // but closes with re = 0, so the next INIT carries ack_epoch 0 and
+      // the peer restarts its own transmit side. re is cleared at once
+      // rather than at the end of the flush, because the flush can outlast
+      // QUIET. A flush already requested or running is requested again and
+      // ends this way, and a peer INIT adopted in this cycle is dropped.
+      if (up && l.replay_lost) begin
+        ln.flush_wait   = 1'b1;
+        ln.adopt        = 1'b1;
+        ln.pending_re   = '0;
+        ln.re           = '0;
+        ln.init_ack_due = 1'b0;
+      end
+
       // A restart lets a frame in progress finish, because the MAC is
       // still sending. Only DOWN drops it, and the tx FIFO is flushed
       // with the port then.
@@ -637,6 +687,7 @@ module link_tx
         pn.fill          = '0;
         pn.tail          = 8'd2;
         nn.resend_due    = 1'b0;
+        ln.strike        = 1'b0;
         reload           = 1'b1;
       end
 
@@ -667,6 +718,7 @@ module link_tx
         ln.adopt        = 1'b0;
         ln.init_due     = 1'b0;
         ln.init_ack_due = 1'b0;
+        ln.strike       = 1'b0;
         wn              = '0;
         pn.fill         = '0;
         pn.tail         = 8'd2;

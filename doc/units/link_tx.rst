@@ -149,9 +149,10 @@ A frame enters the tx FIFO as a descriptor word, the two header words and
 the payload. The descriptor is the format that ``mac_tx`` reads, with the
 link frame bytes 16 + 8 x payload_words in bits 10:0 and the word count
 2 + payload_words in bits 23:16. ``mac_tx`` pads short frames to 46 bytes.
-Every word is a clean codeword. Header words are encoded with
-``secded_encode`` as they are built, and payload words are the corrected
-words of the replay RAM, passed on unchanged if they hold a double error.
+Header words are encoded with ``secded_encode`` as they are built, and
+payload words are the corrected words of the replay RAM. A payload word
+with a double error is passed on unchanged, so ``mac_tx`` ends its frame
+with a wrong FCS. Every other word is a clean codeword.
 
 The header fields are filled as follows. Ack, nak and both credit fields
 are zero in INIT and INIT_ACK frames, as the specification requires.
@@ -255,6 +256,35 @@ that arrive while a flush is requested or running. An INIT with x = 0 is
 counted as a protocol error. A frame that is being sent at a restart is
 finished, because the MAC is still sending it.
 
+A double error read from the replay buffer for a DATA frame is first
+registered as a flag in ``link_tmr``. In the next cycle it sets a strike
+on the sequence of the frame being read, or, if the strike is already set
+on that frame from an earlier read, sets the restart flag. Further double
+errors within the same read of a frame do not count. A double error on
+another frame moves the strike, and the strike is cleared when A
+passes it, on a restart and in DOWN. ``rd_double`` of the replay RAM and
+the registered slot length are single registers, so one upset can give one
+false double error read but never a restart. The restart flag acts in the
+following cycle, while UP. In that cycle the transmit side restarts,
+re is cleared, and a receive flush is requested as for an accepted INIT
+with a pending epoch of 0. When ``port_flush`` falls, ``rx_restart`` and
+``release_restart`` are strobed, re stays 0 and no INIT_ACK is owed. An
+INIT_ACK owed before the restart is dropped. Because re is cleared at the
+restart, the next INIT carries ack_epoch 0 even if the flush outlasts
+QUIET. A flush that is already requested or running is requested again
+and ends in the same way, and a peer INIT accepted in the cycle of the
+restart is dropped. The peer repeats its INIT at every init interval.
+
+A payload word with a double error is sent as read and its frame is
+finished with a wrong FCS. A slot length with a double error is found in
+the sender before the descriptor, and that frame is dropped whole with
+nothing written to the tx FIFO. The frame stays in [A, N), so the replay
+timer keeps running and resends it, or frame A ahead of it, when it
+expires. The restart empties the window, so the
+responses in the replay buffer are lost. Each error is counted in
+``stat_replay_double`` and logged as an ECC counter event (register map,
+section 5).
+
 ``port_flush`` must stay high until every unit of the port has raised
 ``flush_done``. ``flush_req`` is only a request and falls as soon as the
 flush has started, so it cannot itself hold the flush.
@@ -314,8 +344,9 @@ Set               Bits   Contents
 ``send_tmr``      29     sender state, frame type (two bits), sequence,
                          length, reads left
 ``out_tmr``       11     read pipeline, skid pointers and count
-``link_tmr``      20     link state, te and its lost flag, re, pending
-                         epoch, flush and INIT flags
+``link_tmr``      32     link state, te and its lost flag, re, pending
+                         epoch, flush and INIT flags, double error flag,
+                         strike flag, armed flag and sequence, restart flag
 ``notice_tmr``    29     resend request, number and test, nak, duplicate
                          ack, last ack sent
 ``timer_tmr``     18     init timer or replay timer counting down, its
@@ -363,6 +394,13 @@ idle with a frame to send            descriptor on ``tx_word`` in t + 4,
                                      first payload read in t + 6, its word
                                      on ``tx_word`` in t + 11
 replay RAM read                      word in the skid buffer in t + 5
+replay RAM read of a double error    on the second read of one frame,
+                                     ``link_state`` QUIET, ``flush_req``,
+                                     ``rx_hold`` and re = 0 in t + 7
+idle with a DATA frame to send       if its slot length has a double error,
+                                     frame dropped, and on the second read
+                                     of one frame ``link_state`` QUIET and
+                                     ``flush_req`` in t + 5
 ===================================  =========================================
 
 11 Out-of-context results
@@ -445,9 +483,24 @@ wrap                300 frames across the sequence wrap with slot reuse
 epoch               te after reset follows the ack_epoch heard in QUIET,
                     INIT ignored while QUIET
 quiesce             ``tx_quiesce`` ends at a frame boundary, ``tx_idle``
+replay_double       one upset of ``rd_double`` under a resend is counted
+                    and restarts nothing. Two flipped bits in each of two
+                    replay words give a whole resend with those words and
+                    no restart, and the second resend gives QUIET with a
+                    receive flush and re = 0, ``rx_restart`` at its end, no
+                    INIT_ACK, INIT(te + 1) with ack_epoch 0 and the next
+                    response on the new epoch
+length_double       two flipped bits in a slot length give no frame, and
+                    the frame is sent whole with no restart once the length
+                    reads clean again. A persistent length error gives the
+                    same port restart at its second read, with the flush
+                    held past QUIET. The INIT sent during the flush carries
+                    ack_epoch 0 and a peer INIT inside the flush is ignored
 ==================  ==========================================================
 
-Seven corruptions of the captured stream and the eight RTL mutants listed
-in ``mutants.tsv`` were each seen to fail their case. The bench does not
-model ``link_rx``, the MAC or the executor, exercises only port 0 of
-``credit_mgr``, and injects no faults into the triplicated copies.
+Seven corruptions of the captured stream and the sixteen RTL mutants listed
+in ``mutants.tsv`` were each seen to fail their case. The bench flips bits
+of the replay RAM and the length table, and sets ``rd_double``, through
+the signals made public in ``public.vlt``. It does not model ``link_rx``, the MAC or the executor,
+exercises only port 0 of ``credit_mgr``, and injects no faults into the
+triplicated copies.

@@ -13,6 +13,7 @@
 #include <vector>
 
 #include "verilated.h"
+#include "verilated_syms.h"
 #include "Vtb_linktx.h"
 
 // =====================================================================
@@ -47,6 +48,15 @@ struct Word {
 };
 
 static Word encode(uint64_t data) { return Word{data, check_bits(data)}; }
+
+// A nonzero syndrome that names no bit is a double error
+static bool is_double(const Word &w) {
+  const uint8_t syndrome = check_bits(w.data) ^ w.check;
+  if (syndrome == 0) return false;
+  for (int j = 0; j < 64; j++)
+    if (syndrome == hsiao_column(j)) return false;
+  return (syndrome & (syndrome - 1)) != 0;
+}
 
 static void put(VlWide<3> &port, const Word &w) {
   port[0] = static_cast<uint32_t>(w.data);
@@ -94,6 +104,7 @@ struct Frame {
   uint64_t              end   = 0;       // cycle of the last word
   Header                hdr;
   std::vector<uint64_t> payload;
+  unsigned              doubles = 0;     // words with a double error
 };
 
 struct RspWord {
@@ -110,6 +121,8 @@ struct Bench {
   uint64_t            cycle = 0;
   std::mt19937        rng{1};
   bool                stall = false;     // random tx FIFO back-pressure
+  bool                accept_double = false;
+  bool                upset_double  = false;   // set rd_double under the next replay word
   std::string         plant;             // monitor corruption for checker tests
   int                 failures = 0;
   std::string         test;
@@ -122,6 +135,8 @@ struct Bench {
   unsigned            rx_restarts = 0;
   unsigned            seen_two = 0;
   unsigned            seen_control = 0;
+  unsigned            last_state = LS_DOWN;
+  uint64_t            quiet_since = 0;   // cycle that entered QUIET
 
   // ---------------------------------------------------------------
   //  Clocking
@@ -146,6 +161,9 @@ struct Bench {
     dut.clk = 1;
     dut.eval();
     cycle++;
+    if (upset_double) upset_rd_double();
+    if (dut.link_state == LS_QUIET && last_state != LS_QUIET) quiet_since = cycle;
+    last_state = dut.link_state;
 
     dut.rsp_reserve  = 0;
     dut.rsp_cancel   = 0;
@@ -180,7 +198,8 @@ struct Bench {
 
   void capture(Word w) {
     if (plant == "ecc" && frames.size() == 2 && partial.size() == 1) w.check ^= 0x10;
-    expect(check_bits(w.data) == w.check, "word on the tx FIFO is not a clean codeword");
+    if (!(accept_double && is_double(w)))
+      expect(check_bits(w.data) == w.check, "word on the tx FIFO is not a clean codeword");
     partial.push_back(w);
     if (partial.size() == 1) partial_start = cycle;
     const unsigned words = (partial[0].data >> 16) & 255;
@@ -192,6 +211,7 @@ struct Bench {
     f.end   = cycle;
     f.hdr   = Header::parse(partial[1].data, partial[2].data);
     for (size_t i = 3; i < partial.size(); i++) f.payload.push_back(partial[i].data);
+    for (const Word &p : partial) f.doubles += is_double(p);
     expect(bytes == 16 + 8 * f.hdr.payload, "descriptor byte count");
     expect(words == 2 + f.hdr.payload, "descriptor word count");
     partial.clear();
@@ -212,6 +232,57 @@ struct Bench {
     for (size_t i = from; i < frames.size(); i++)
       if (frames[i].hdr.ftype == ftype) out.push_back(frames[i]);
     return out;
+  }
+
+  // ---------------------------------------------------------------
+  //  Upsets in the replay RAM and the slot length table
+  // ---------------------------------------------------------------
+
+  const VerilatedVar *find_memory(const std::string &scope_end, const std::string &name) {
+    const VerilatedScopeNameMap *scopes = dut.contextp()->scopeNameMap();
+    if (scopes)
+      for (const auto &scope : *scopes) {
+        const std::string &s = scope.first;
+        if (s.size() < scope_end.size() ||
+            s.compare(s.size() - scope_end.size(), scope_end.size(), scope_end) != 0)
+          continue;
+        VerilatedVarNameMap *vars = scope.second->varsp();
+        if (!vars) continue;
+        auto it = vars->find(name.c_str());
+        if (it != vars->end()) return &it->second;
+      }
+    std::printf("FAIL %s: memory %s.%s is not public\n", test.c_str(), scope_end.c_str(), name.c_str());
+    std::exit(2);
+  }
+
+  // Flip bits of an entry, with entries of up to four bytes
+  static void flip_entry(const VerilatedVar *var, unsigned entry, uint32_t mask) {
+    const unsigned bytes = var->entSize();
+    uint8_t *base = static_cast<uint8_t *>(var->datap()) + size_t(entry) * bytes;
+    for (unsigned i = 0; i < bytes && i < 4; i++) base[i] ^= uint8_t(mask >> (8 * i));
+  }
+
+  // Payload word w of slot s sits at {w[7:6], s, w[5:0]}. The RAM is
+  // three banks of four 1024 x 18 blocks, and mask selects data bits
+  // 17:0 of the word.
+  void flip_replay(unsigned slot, unsigned position, uint32_t mask) {
+    const unsigned address = (position >> 6) << 10 | slot << 6 | (position & 63);
+    const std::string block = "replay_ram.g_bank[" + std::to_string(address >> 10) +
+                              "].g_quarter[0].ebr";
+    flip_entry(find_memory(block, "mem"), address & 1023, mask);
+  }
+
+  void flip_length(unsigned slot, uint32_t mask) {
+    flip_entry(find_memory("transmitter", "length_ram"), slot, mask);
+  }
+
+  // One upset of the rd_double flip-flop while a clean replay word is
+  // pushed. It holds until the next edge, as a real upset would.
+  void upset_rd_double() {
+    const uint8_t *push = static_cast<const uint8_t *>(find_memory("transmitter", "act_push_ram")->datap());
+    if (!push[0]) return;
+    *static_cast<uint8_t *>(find_memory("replay_ram", "rd_double")->datap()) = 1;
+    upset_double = false;
   }
 
   // ---------------------------------------------------------------
@@ -286,15 +357,18 @@ struct Bench {
     dut.link_enable = 1;
   }
 
+  // Called while PENDING, it takes the next repeat of INIT.
   unsigned bring_up(unsigned expect_te = 1) {
     const size_t first = frames.size();
-    const uint64_t begin = cycle;
+    const bool pending = dut.link_state == LS_PENDING;
+    const uint64_t begin = dut.link_state == LS_QUIET ? quiet_since : cycle;
     bool ok = run_until([&] { return !of_type(FT_INIT, first).empty(); }, 1000);
     expect(ok, "no INIT after the quiet interval");
     if (!ok) return 0;
     const Frame init = of_type(FT_INIT, first)[0];
     expect(init.hdr.epoch >= 1 && init.hdr.epoch <= 15, "INIT epoch out of 1..15");
-    expect(init.start - begin >= dut.cfg_init_interval, "INIT before the quiet interval ended");
+    if (!pending)
+      expect(init.start - begin >= dut.cfg_init_interval, "INIT before the quiet interval ended");
     expect(dut.link_state == LS_PENDING, "link not PENDING while sending INIT");
     const unsigned te = init.hdr.epoch;
     if (expect_te) expect(te == expect_te, "INIT epoch not the one expected");
@@ -334,6 +408,29 @@ struct Bench {
     expect(dut.link_state == LS_UP, "INIT_ACK did not bring the link up");
     expect(dut.rsp_avail == 511, "rsp_avail not saturated after bring-up");
     return te;
+  }
+
+  // A port restart asks for a receive flush in the cycle that enters QUIET
+  // and clears re at once. The flush ends with rx_restart and re still 0.
+  void port_restart_begun() {
+    expect(dut.flush_req && dut.rx_hold && !dut.rx_open, "port restart did not request a receive flush");
+    expect(dut.rx_epoch == 0, "receive epoch not cleared by the port restart");
+  }
+
+  void port_restart_flush(unsigned hold) {
+    const unsigned restarts = rx_restarts;
+    dut.port_flush = 1;
+    run(hold);
+    dut.port_flush = 0;
+    run(2);
+    expect(rx_restarts == restarts + 1, "no rx_restart at the end of the port restart flush");
+    expect(dut.rx_epoch == 0 && !dut.rx_open && !dut.rx_hold, "receive side not closed on re = 0 after the flush");
+  }
+
+  // The only INIT_ACK after a port restart is the bring-up answer to INIT(5)
+  void expect_no_restart_ack(size_t mark) {
+    auto acks = of_type(FT_INIT_ACK, mark);
+    expect(acks.size() == 1 && acks[0].hdr.ack_epoch == 5, "INIT_ACK sent for the port restart flush");
   }
 };
 
@@ -767,6 +864,184 @@ static void test_quiesce(Bench &b) {
   b.expect(b.of_type(FT_DATA, first).size() == 2, "frames not sent after tx_quiesce fell");
 }
 
+// A double error read restarts the port only when a resend of the same
+// frame reads it again. A one-cycle upset of rd_double on the first
+// resend of frame 0 is counted and nothing else. Two upsets in each of
+// two replay words of frame 1 poison its first resend without a restart,
+// and the second resend restarts the whole port, which flushes with no
+// INIT_ACK and comes back on the next epoch.
+static void test_replay_double(Bench &b) {
+  b.start(100, 300);
+  const unsigned te = b.bring_up();
+  const size_t first = b.frames.size();
+  b.respond(8);
+  b.drain_stream();
+  b.run(60);
+  auto sent = b.of_type(FT_DATA, first);
+  b.expect(sent.size() == 1 && sent[0].doubles == 0, "frame 0 not sent clean");
+  if (sent.size() != 1) return;
+
+  // Transient on frame 0
+  const uint64_t quiet_before = b.quiet_since;
+  b.upset_double = true;
+  size_t mark = b.frames.size();
+  b.run_until([&] { return b.of_type(FT_DATA, mark).size() >= 2; }, 800);
+  auto resends = b.of_type(FT_DATA, mark);
+  b.expect(!b.upset_double, "rd_double upset never applied");
+  b.expect(resends.size() == 2 && resends[0].hdr.seq == 0 && resends[1].hdr.seq == 0,
+           "frame 0 not resent twice at the timeout");
+  for (const Frame &f : resends)
+    b.expect(f.doubles == 0 && f.payload == sent[0].payload, "resend of frame 0 not clean");
+  b.expect(b.dut.stat_replay_double == 1, "rd_double upset not counted once");
+  b.expect(b.dut.link_state == LS_UP && b.quiet_since == quiet_before,
+           "one rd_double upset restarted the port");
+
+  // Persistent double error in frame 1
+  b.peer_ack(te, 1);
+  mark = b.frames.size();
+  b.respond(8);
+  b.drain_stream();
+  b.run(60);
+  sent = b.of_type(FT_DATA, mark);
+  b.expect(sent.size() == 1 && sent[0].hdr.seq == 1 && sent[0].doubles == 0, "frame 1 not sent clean");
+  if (sent.size() != 1) return;
+
+  b.flip_replay(1, 4, 0x3);
+  b.flip_replay(1, 6, 0x3);
+  b.accept_double = true;
+  mark = b.frames.size();
+  b.run_until([&] { return !b.of_type(FT_DATA, mark).empty(); }, 700);
+  b.run(40);
+  auto poisoned = b.of_type(FT_DATA, mark);
+  b.expect(poisoned.size() == 1 && poisoned[0].hdr.seq == 1, "frame 1 not resent at the timeout");
+  if (poisoned.empty()) return;
+  b.expect(poisoned[0].doubles == 2, "resend does not carry both double errors");
+  b.expect(poisoned[0].payload.size() == 10, "resend cut short");
+  if (poisoned[0].payload.size() == 10) {
+    std::vector<uint64_t> expected = sent[0].payload;
+    expected[4] ^= 0x3;
+    expected[6] ^= 0x3;
+    b.expect(poisoned[0].payload == expected, "resend payload differs beyond the flipped bits");
+  }
+  b.expect(b.dut.link_state == LS_UP && b.quiet_since == quiet_before,
+           "first double error read of frame 1 restarted the port");
+
+  b.run_until([&] { return b.of_type(FT_DATA, mark).size() >= 2; }, 700);
+  poisoned = b.of_type(FT_DATA, mark);
+  b.expect(poisoned.size() == 2 && poisoned[1].hdr.seq == 1 && poisoned[1].doubles == 2,
+           "second resend of frame 1 missing or clean");
+  const bool restarted = b.run_until([&] { return b.dut.link_state == LS_QUIET; }, 40);
+  b.expect(restarted, "second double error read of frame 1 did not restart the port");
+  b.port_restart_begun();
+  b.expect(b.dut.stat_replay_double == 5, "double errors not counted once per word read");
+  b.expect(b.dut.rsp_avail == 0, "rsp_avail not zero after the restart");
+  b.port_restart_flush(4);
+
+  const size_t mark2 = b.frames.size();
+  const unsigned next_te = b.bring_up((te % 15) + 1);
+  b.expect(b.of_type(FT_DATA, mark2).empty(), "DATA frame sent between the restart and UP");
+  b.expect(b.partial.empty(), "frame left unfinished across the restart");
+  auto inits = b.of_type(FT_INIT, mark2);
+  b.expect(!inits.empty() && inits[0].hdr.ack_epoch == 0, "INIT after the port restart not ack_epoch 0");
+  b.expect_no_restart_ack(mark);
+  if (!next_te) return;
+
+  const size_t mark3 = b.frames.size();
+  auto slot = b.respond(2);
+  b.drain_stream();
+  b.run(60);
+  auto fresh = b.of_type(FT_DATA, mark3);
+  b.expect(fresh.size() == 1, "no DATA frame on the new epoch");
+  if (!fresh.empty()) {
+    b.expect(fresh[0].hdr.seq == 0 && fresh[0].hdr.epoch == next_te, "new frame not seq 0 of the new epoch");
+    b.expect(fresh[0].doubles == 0 && fresh[0].payload == slot, "new frame payload wrong");
+  }
+  b.expect(b.dut.stat_replay_double == 5, "double errors counted after the restart");
+}
+
+// A slot length with a double error is never sent. The frame is dropped
+// before its descriptor, and the replay timer reads the length again. A
+// length of frame 0 that reads clean again is sent with no restart. A
+// persistent one on frame 1 restarts the whole port at its second read.
+// The flush is held past the quiet interval here, so INIT leaves while
+// it still runs, and a peer INIT inside the flush is ignored.
+static void test_length_double(Bench &b) {
+  b.start(100, 300);
+  const unsigned te = b.bring_up();
+  const size_t first = b.frames.size();
+  b.respond(4);
+  b.drain_stream();
+  b.run(60);
+  auto sent = b.of_type(FT_DATA, first);
+  b.expect(sent.size() == 1 && sent[0].payload.size() == 6, "frame 0 not sent with 6 words");
+  if (sent.size() != 1) return;
+
+  // Transient on frame 0
+  const uint64_t quiet_before = b.quiet_since;
+  b.flip_length(0, 0x3);
+  size_t mark = b.frames.size();
+  bool read = b.run_until([&] { return b.dut.stat_replay_double == 1; }, 700);
+  b.expect(read, "double error in the length of frame 0 not read at the timeout");
+  b.flip_length(0, 0x3);
+  b.run_until([&] { return !b.of_type(FT_DATA, mark).empty(); }, 700);
+  auto resent = b.of_type(FT_DATA, mark);
+  b.expect(resent.size() == 1 && resent[0].hdr.seq == 0 && resent[0].payload == sent[0].payload,
+           "frame 0 not resent whole after its length read clean");
+  b.expect(b.dut.link_state == LS_UP && b.quiet_since == quiet_before,
+           "one double error read of a length restarted the port");
+  b.expect(b.dut.stat_replay_double == 1, "double error not counted once");
+
+  // Persistent double error in the length of frame 1
+  b.peer_ack(te, 1);
+  mark = b.frames.size();
+  b.respond(4);
+  b.drain_stream();
+  b.run(60);
+  sent = b.of_type(FT_DATA, mark);
+  b.expect(sent.size() == 1 && sent[0].hdr.seq == 1, "frame 1 not sent");
+  if (sent.size() != 1) return;
+
+  b.flip_length(1, 0x3);
+  mark = b.frames.size();
+  read = b.run_until([&] { return b.dut.stat_replay_double == 2; }, 700);
+  b.expect(read, "double error in the length of frame 1 not read at the timeout");
+  b.run(40);
+  b.expect(b.dut.link_state == LS_UP && b.quiet_since == quiet_before,
+           "first double error read of the length of frame 1 restarted the port");
+  const bool restarted = b.run_until([&] { return b.dut.link_state == LS_QUIET; }, 700);
+  b.expect(restarted, "second double error read of a length did not restart the port");
+  b.port_restart_begun();
+  b.expect(b.dut.stat_replay_double == 3, "double errors not counted once per read");
+
+  b.dut.port_flush = 1;
+  const bool init_sent = b.run_until([&] { return !b.of_type(FT_INIT, mark).empty(); }, 400);
+  b.expect(init_sent, "no INIT while the port restart flush runs");
+  if (init_sent) {
+    const Frame init = b.of_type(FT_INIT, mark)[0];
+    b.expect(init.hdr.epoch == (te % 15) + 1 && init.hdr.ack_epoch == 0,
+             "INIT during the port restart flush not INIT(te + 1) with ack_epoch 0");
+  }
+  Header h;
+  h.ftype = FT_INIT;
+  h.epoch = 7;
+  b.peer(h);
+  b.port_restart_flush(20);
+  b.run(40);
+  b.expect(b.of_type(FT_INIT_ACK, mark).empty(), "INIT_ACK sent for the port restart flush");
+
+  const unsigned next_te = b.bring_up((te % 15) + 1);
+  b.expect(b.of_type(FT_DATA, mark).empty(), "frame sent from a slot length with a double error");
+  b.expect(b.partial.empty(), "part of a frame sent from a slot length with a double error");
+  if (!next_te) return;
+  const size_t mark2 = b.frames.size();
+  auto slot = b.respond(3);
+  b.drain_stream();
+  b.run(60);
+  auto fresh = b.of_type(FT_DATA, mark2);
+  b.expect(fresh.size() == 1 && fresh[0].hdr.seq == 0 && fresh[0].payload == slot,
+           "new epoch does not carry the next response");
+}
+
 // =====================================================================
 //  Main
 // =====================================================================
@@ -796,6 +1071,8 @@ int main(int argc, char **argv) {
     {"wrap",           test_wrap},
     {"epoch",          test_epoch},
     {"quiesce",        test_quiesce},
+    {"replay_double",  test_replay_double},
+    {"length_double",  test_length_double},
   };
 
   int failed = 0, ran = 0;
