@@ -154,6 +154,16 @@ void Peer::generate() {
 
 void Peer::enqueue(const Transaction& txn) { backlog_.push_back(Backlog{txn, true}); }
 
+bool Peer::abandon(uint8_t tag) {
+  auto match = std::find_if(outstanding_.begin(), outstanding_.end(),
+                            [&](const Pending& p) { return p.request.h0.tag == tag; });
+  if (match == outstanding_.end()) return false;
+  outstanding_.erase(match);
+  tag_busy_[tag] = false;
+  stats.abandoned++;
+  return true;
+}
+
 // =====================================================================
 //  Packing
 // =====================================================================

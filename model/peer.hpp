@@ -81,6 +81,7 @@ struct PeerStats {
   uint64_t latency_sum      = 0;
   uint64_t latency_max      = 0;
   uint64_t frames_dropped   = 0;
+  uint64_t abandoned        = 0;
   uint64_t shared_increments[AddressPlan::SHARED_WORDS] = {};
 };
 
@@ -103,6 +104,9 @@ class Peer {
 
   // Directed traffic, packed in order ahead of generated traffic
   void enqueue(const Transaction& txn);
+
+  // Requester time-out of one request whose response was lost
+  bool abandon(uint8_t tag);
 
   // Fault hook on every frame sent: may edit the bytes; false drops it.
   std::function<bool(TxFrame&, uint64_t now)> tx_hook;
