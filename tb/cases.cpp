@@ -1506,6 +1506,8 @@ int run_case(const Config& config, const std::string& plant) {
   int failures = 0;
   if (scenario == "traffic")
     failures = traffic(h);
+  else if (link_scenario(scenario))
+    failures = link_case(h, scenario);
   else if (scenario == "dr03")
     failures = dr03(h);
   else if (scenario == "dr04")

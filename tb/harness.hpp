@@ -461,5 +461,7 @@ class Harness {
 
 // Case bodies, selected by the scenario key
 int run_case(const Config& config, const std::string& plant);
+bool link_scenario(const std::string& scenario);
+int  link_case(Harness& h, const std::string& scenario);
 
 }  // namespace tb

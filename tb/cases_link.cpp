@@ -1,0 +1,368 @@
+// =====================================================================
+//  cases_link.cpp   Double errors on a link and illegal DATA frames
+// =====================================================================
+
+#include <cstdio>
+
+#include "Vfabric_top.h"
+#include "harness.hpp"
+
+namespace tb {
+
+using namespace fabric;
+
+namespace {
+
+// Statistics indices of port n at 64 n + index
+constexpr int STAT_LINKRX_BAD_HEADER = 12;
+constexpr int STAT_LINKTX_ECC2       = 33;
+constexpr int STAT_EXEC_UNCORR       = 256 + 9;
+
+// Frame lifetime, INIT to INIT_ACK with the flush, and the longest frame
+// in core cycles (specification, sections 8.1 and 8.6)
+constexpr double HANDSHAKE_US = 62.4;
+constexpr double MAX_FRAME_US = 12.59;
+
+Transaction make(uint8_t cmd, uint32_t addr, int length, uint8_t tag, std::mt19937_64& rng) {
+  Transaction t;
+  t.h0.cmd      = cmd;
+  t.h0.len_m1   = uint8_t(length - 1);
+  t.h0.addr     = addr & ADDR_MASK;
+  t.h0.tag      = tag;
+  t.h1.ret_addr = (uint32_t(tag) * MAX_BURST) & ADDR_MASK;
+  if (cmd_has_data(cmd))
+    for (int i = 0; i < length; i++) t.data.push_back(rng());
+  return t;
+}
+
+std::string hex(uint64_t value) {
+  char text[24];
+  std::snprintf(text, sizeof text, "0x%llx", (unsigned long long)value);
+  return text;
+}
+
+void verdict(Harness& h, bool pass, const std::string& text) {
+  if (pass)
+    std::printf("     PASS %s\n", text.c_str());
+  else
+    h.fail(text);
+}
+
+bool settled(Harness& h, int port) {
+  Phy& phy = *h.phys[size_t(port)];
+  return phy.peer->quiet() && phy.rx_idle();
+}
+
+// =====================================================================
+//  Read of an SRAM word with a double error
+// =====================================================================
+
+// The word lies in the block of port 1, which sends nothing, so the
+// neighbor of port 0 has no copy of it to compare against.
+int uncorrectable_read(Harness& h) {
+  h.start();
+  if (!h.wait_ports_up(h.active_ports, 6000 * US)) return h.failures();
+
+  Phy& phy = *h.phys[0];
+  Peer& peer = *phy.peer;
+  peer.stop_generation();
+  std::mt19937_64 rng(h.seed);
+
+  uint32_t bad_addr  = AddressPlan::request_base(1) + uint32_t(h.config.integer("word", 0x26000));
+  uint32_t good_addr = AddressPlan::request_base(0) + 0x1000;
+  for (int bit : {3, 17}) {
+    h.sram->memory.inject(bad_addr, bit);
+    h.scoreboard->engine.memory.inject(bad_addr, bit);
+  }
+  uint64_t stored = h.sram->memory.raw(bad_addr).data;
+  h.expect(h.sram->memory.read(bad_addr).double_error(), "word " + hex(bad_addr) + " holds no double error");
+
+  // Responses as the neighbor takes them
+  int bad_count = 0, good_count = 0;
+  Transaction bad_response, good_response;
+  auto scoreboard_response = peer.on_response;
+  peer.on_response = [&](const Transaction& rsp, uint64_t now) {
+    scoreboard_response(rsp, now);
+    if (rsp.h0.tag == 1 && bad_count++ == 0) bad_response = rsp;
+    if (rsp.h0.tag == 2 && good_count++ == 0) good_response = rsp;
+  };
+  uint64_t fcs_before = peer.link.stats.rx_fcs + peer.link.stats.rx_length;
+  uint32_t uncorr_before = h.stat(STAT_EXEC_UNCORR);
+
+  peer.enqueue(make(CMD_RD, bad_addr, 1, 1, rng));
+  h.run_for(5 * US);
+  peer.enqueue(make(CMD_RD, good_addr, 1, 2, rng));
+  h.run_until([&] { return bad_count && good_count; }, h.config.real("answer_us", 300) * US, nullptr);
+
+  // Three more replay timeouts, so a resend would be seen
+  uint32_t replay_timeout = h.read_reg(0x0010);
+  h.run_for(3 * replay_timeout * CORE_PERIOD);
+
+  uint64_t bad_fcs = peer.link.stats.rx_fcs + peer.link.stats.rx_length - fcs_before;
+  uint32_t uncorr = h.stat(STAT_EXEC_UNCORR) - uncorr_before;
+  verdict(h, bad_count == 1,
+          "RESP_RD of word " + hex(bad_addr) + " arrived " + std::to_string(bad_count) + " times, required once");
+  if (bad_count) {
+    const TxnHdr0& r = bad_response.h0;
+    bool header = r.cmd == CMD_RESP_RD && r.status == ST_UNCORR && r.len_m1 == 0 && bad_response.data.size() == 1;
+    verdict(h, header, "response cmd " + std::to_string(r.cmd) + " status " + std::to_string(r.status) + " words " +
+                           std::to_string(bad_response.data.size()) + ", required RESP_RD, ST_UNCORR, 1 word");
+    uint64_t data = bad_response.data.empty() ? ~stored : bad_response.data[0];
+    verdict(h, data == stored, "response data " + hex(data) + ", stored data bits " + hex(stored));
+  }
+  verdict(h, good_count == 1, "later RESP_RD of word " + hex(good_addr) + " arrived " + std::to_string(good_count) +
+                                  " times, required once");
+  if (good_count)
+    verdict(h, good_response.h0.status == ST_OK,
+            "later response status " + std::to_string(good_response.h0.status) + ", required ST_OK");
+  verdict(h, bad_fcs == 0, std::to_string(bad_fcs) + " frames of port 0 failed FCS or length at the neighbor");
+  verdict(h, uncorr == 1, "executor uncorrectable reads " + std::to_string(uncorr) + ", required 1");
+
+  h.drain(h.config.real("drain_timeout_us", 200) * US);
+  h.final_checks();
+  return h.failures();
+}
+
+// =====================================================================
+//  Two upsets in one word of a replay slot
+// =====================================================================
+
+// Payload word w of slot s is replay RAM word {w[7:6], s, w[5:0]}, and
+// each word spreads over four 1024 x 18 blocks. Word 2 of a frame that
+// holds one RESP_RD is its first data word, in bank 0 and block 0.
+Signal& replay_block(Harness& h) {
+  std::vector<Signal*> found = h.signals.match([](const Signal& s) {
+    return s.name == "mem" && s.scope.find("g_port[0].") != std::string::npos &&
+           s.scope.find("replay_ram.g_bank[0].g_quarter[0]") != std::string::npos;
+  });
+  if (found.size() != 1)
+    throw std::runtime_error("replay RAM block of port 0 found " + std::to_string(found.size()) +
+                             " times: the case needs the fault build");
+  return *found[0];
+}
+
+int replay_double(Harness& h) {
+  h.start();
+  if (!h.wait_ports_up(h.active_ports, 6000 * US)) return h.failures();
+
+  Phy& phy = *h.phys[0];
+  Peer& peer = *phy.peer;
+  peer.stop_generation();
+  std::mt19937_64 rng(h.seed);
+  Signal& block = replay_block(h);
+  constexpr uint32_t WORD = 2;
+
+  uint32_t replay_timeout = h.read_reg(0x0010);
+  uint32_t init_interval  = h.read_reg(0x0013);
+  double bound = (replay_timeout + init_interval) * CORE_PERIOD + (2 * MAX_FRAME_US + HANDSHAKE_US) * US;
+  h.note("bound on the return to UP: CFG0 " + std::to_string(replay_timeout) + " + CFG3 " +
+         std::to_string(init_interval) + " cycles + two longest frames + handshake = " +
+         std::to_string(bound / US) + " us");
+
+  // The neighbor loses the first send of the response frame, and the
+  // upsets land while the frame waits for its ack.
+  bool dropping = true;
+  int seq = -1, epoch = -1;
+  double flipped_at = 0;
+  phy.to_peer_hook = [&](Bytes& b, uint64_t) {
+    LinkParse parse = parse_frame(b);
+    if (!dropping || parse.check != LinkCheck::ok || parse.frame.hdr0.ftype != FT_DATA) return true;
+    dropping = false;
+    seq   = parse.frame.hdr0.seq;
+    epoch = parse.frame.hdr0.epoch;
+    uint32_t element = (uint32_t(seq % WINDOW) << 6) | WORD;
+    block.flip(element, 3);
+    block.flip(element, 17);
+    flipped_at = h.now_ps();
+    h.note("first send of seq " + std::to_string(seq) + " dropped, replay word " + std::to_string(element) +
+           " bits 3 and 17 flipped");
+    return false;
+  };
+  bool left_up = false;
+  h.cycle_hooks.push_back([&](uint64_t) {
+    if (seq >= 0 && h.link_state(0) != 3) left_up = true;
+  });
+
+  uint64_t fcs_before   = peer.link.stats.rx_fcs + peer.link.stats.rx_length;
+  uint32_t double_before = h.stat(STAT_LINKTX_ECC2);
+  peer.enqueue(make(CMD_RD, AddressPlan::request_base(0) + 0x2000, 4, 1, rng));
+  h.run_until([&] { return seq >= 0; }, 200 * US, "the response frame");
+  if (seq < 0) return h.failures();
+
+  // Up again under a new epoch
+  bool back = h.run_until(
+      [&] { return left_up && h.ports_up(0x1) && peer.link.rx_open() && peer.link.rx_epoch() != epoch; },
+      bound - (h.now_ps() - flipped_at), nullptr);
+  double took = h.now_ps() - flipped_at;
+  verdict(h, back, std::string("link ") + (back ? "UP again" : "not UP again") + " with epoch " +
+                       std::to_string(peer.link.rx_epoch()) + " (was " + std::to_string(epoch) + ") " +
+                       std::to_string(took / US) + " us after the upsets, bound " + std::to_string(bound / US) +
+                       " us");
+
+  // The lost response is given up, and a later read must be answered
+  h.expect(peer.abandon(1), "the first read is no longer outstanding at the neighbor");
+  uint64_t responses = peer.stats.responses;
+  peer.enqueue(make(CMD_RD, AddressPlan::request_base(0) + 0x3000, 2, 2, rng));
+  bool answered = h.run_until([&] { return peer.stats.responses > responses; }, 200 * US, nullptr);
+  verdict(h, answered, std::string("later read ") + (answered ? "answered" : "not answered within 200 us"));
+
+  uint64_t poisoned = peer.link.stats.rx_fcs + peer.link.stats.rx_length - fcs_before;
+  uint32_t counted  = h.stat(STAT_LINKTX_ECC2) - double_before;
+  verdict(h, poisoned == 1, std::to_string(poisoned) + " frames of port 0 failed FCS or length, required 1");
+  verdict(h, counted >= 1, "replay double errors counted " + std::to_string(counted) + ", required at least 1");
+  h.peer_drops_allowed[0] = 1;
+
+  phy.to_peer_hook = nullptr;
+  h.drain(h.config.real("drain_timeout_us", 200) * US);
+  h.final_checks();
+  return h.failures();
+}
+
+// =====================================================================
+//  Illegal DATA frames from the neighbor
+// =====================================================================
+
+// Each variant is sent with the header of the neighbor's real frame N,
+// which follows after a gap longer than the keepalive, so that the ack
+// in between is seen.
+enum class Illegal { empty, one_word, long_frame };
+
+const char* illegal_name(Illegal kind) {
+  switch (kind) {
+    case Illegal::empty:    return "payload_words 0, 46 bytes";
+    case Illegal::one_word: return "payload_words 1, 46 bytes";
+    default:                return "payload_words 4, 56 bytes";
+  }
+}
+
+Bytes illegal_frame(Illegal kind, const LinkFrame& real, const Transaction& stale_write) {
+  LinkFrame frame;
+  frame.hdr0 = real.hdr0;
+  frame.hdr1 = real.hdr1;
+  switch (kind) {
+    case Illegal::empty:
+      break;
+    case Illegal::one_word:
+      frame.payload.push_back(real.payload.at(0));
+      break;
+    case Illegal::long_frame:
+      frame.payload = stale_write.pack();
+      frame.payload.push_back(0);
+      break;
+  }
+  frame.hdr0.payload_words = uint8_t(kind == Illegal::long_frame ? 4 : frame.payload.size());
+  return build_frame(frame, DEST_MAC, SRC_MAC);
+}
+
+int illegal_data(Harness& h) {
+  h.start();
+  if (!h.wait_ports_up(h.active_ports, 6000 * US)) return h.failures();
+
+  Phy& phy = *h.phys[0];
+  Peer& peer = *phy.peer;
+  peer.stop_generation();
+  std::mt19937_64 rng(h.seed);
+  uint64_t gap = uint64_t(h.config.real("gap_us", 30) * 87.5);
+
+  for (Illegal kind : {Illegal::empty, Illegal::one_word, Illegal::long_frame}) {
+    int index = int(kind);
+    std::string name = std::string(illegal_name(kind)) + ": ";
+    if (!h.run_until([&] { return settled(h, 0); }, 500 * US, "the link to settle")) break;
+
+    uint32_t addr = AddressPlan::request_base(0) + 0x4000 + 0x100 * uint32_t(index);
+    Transaction write = make(CMD_WR, addr, 2, 0, rng);
+    write.h1.ret_addr = 0;
+    Transaction stale_write = write;
+    for (uint64_t& word : stale_write.data) word = ~word;
+    uint32_t bad_header_before = h.stat(STAT_LINKRX_BAD_HEADER);
+    uint64_t responses_before  = peer.stats.responses;
+
+    // Illegal frame first, the real frame N after the gap
+    int seq = -1;
+    Bytes real;
+    uint64_t illegal_at = 0, real_at = 0;
+    std::vector<int> acks;
+    phy.to_engine_hook = [&](Bytes& b, uint64_t now) {
+      LinkParse parse = parse_frame(b);
+      if (seq >= 0 || parse.check != LinkCheck::ok || parse.frame.hdr0.ftype != FT_DATA) return true;
+      seq  = parse.frame.hdr0.seq;
+      real = b;
+      Bytes bad = illegal_frame(kind, parse.frame, stale_write);
+      LinkCheck check = parse_frame(bad).check;
+      if (check != LinkCheck::bad_payload_length)
+        h.fail(name + "testbench frame fails the model's check " + link_check_name(check));
+      phy.queue_frame(bad);
+      int state = h.port_state(0);
+      h.scoreboard->to_engine(0, bad, now, (state == 2 || state == 3) && !h.rx_reset(0));
+      illegal_at = now;
+      return false;
+    };
+    phy.to_peer_hook = [&](Bytes& b, uint64_t) {
+      LinkParse parse = parse_frame(b);
+      if (illegal_at && !real_at && parse.check == LinkCheck::ok && parse.frame.hdr0.ftype <= FT_CONTROL &&
+          parse.frame.hdr0.ack_epoch == peer.link.tx_epoch())
+        acks.push_back(parse.frame.hdr0.ack);
+      return true;
+    };
+    h.cycle_hooks.push_back([&](uint64_t now) {
+      if (!illegal_at || real_at || now < illegal_at + gap || !phy.rx_idle()) return;
+      phy.queue_frame(real);
+      int state = h.port_state(0);
+      h.scoreboard->to_engine(0, real, now, (state == 2 || state == 3) && !h.rx_reset(0));
+      real_at = now;
+    });
+
+    peer.enqueue(write);
+    peer.enqueue(make(CMD_RD, addr, 2, uint8_t(10 + index), rng));
+    h.run_until([&] { return real_at != 0; }, 200 * US, "the real frame N");
+    bool answered = h.run_until([&] { return peer.stats.responses > responses_before && settled(h, 0); },
+                                200 * US, nullptr);
+    phy.to_engine_hook = nullptr;
+    phy.to_peer_hook = nullptr;
+    h.cycle_hooks.pop_back();
+
+    // Ack held at N, counted once, real frame executed
+    int moved = 0, other = seq;
+    for (int ack : acks)
+      if (ack != seq) {
+        moved++;
+        other = ack;
+      }
+    verdict(h, !acks.empty() && moved == 0,
+            name + std::to_string(moved) + " of " + std::to_string(acks.size()) + " frames from the engine carried ack " +
+                std::to_string(other) + " before the real frame " + std::to_string(seq) + " arrived, required ack " +
+                std::to_string(seq) + (acks.empty() ? " (no frame seen)" : ""));
+    uint32_t counted = h.stat(STAT_LINKRX_BAD_HEADER) - bad_header_before;
+    verdict(h, counted == 1, name + "bad link headers counted " + std::to_string(counted) + ", required 1");
+    verdict(h, answered, name + "read of the real frame " + (answered ? "answered" : "not answered"));
+    bool written = true;
+    for (int i = 0; i < 2; i++) written = written && h.sram->memory.raw(addr + uint32_t(i)).data == write.data[size_t(i)];
+    verdict(h, written, name + "write of the real frame " + (written ? "found" : "not found") + " in the SRAM at " +
+                            hex(addr));
+
+    // A lost read would hold every later variant behind it
+    if (!answered) peer.abandon(uint8_t(10 + index));
+  }
+
+  h.drain(h.config.real("drain_timeout_us", 200) * US);
+  h.final_checks();
+  return h.failures();
+}
+
+}  // namespace
+
+// =====================================================================
+//  Dispatch
+// =====================================================================
+
+bool link_scenario(const std::string& scenario) {
+  return scenario == "uncorrectable_read" || scenario == "replay_double" || scenario == "illegal_data";
+}
+
+int link_case(Harness& h, const std::string& scenario) {
+  if (scenario == "uncorrectable_read") return uncorrectable_read(h);
+  if (scenario == "replay_double") return replay_double(h);
+  return illegal_data(h);
+}
+
+}  // namespace tb
