@@ -3,8 +3,8 @@
 // =====================================================================
 
 #include <cstdio>
+#include <stdexcept>
 
-#include "Vfabric_top.h"
 #include "harness.hpp"
 
 namespace tb {
@@ -18,12 +18,12 @@ constexpr int STAT_LINKRX_BAD_HEADER = 12;
 constexpr int STAT_LINKTX_ECC2       = 33;
 constexpr int STAT_EXEC_UNCORR       = 256 + 9;
 
-// Frame lifetime, INIT to INIT_ACK with the flush, and the longest frame
-// in core cycles (specification, sections 8.1 and 8.6)
+// INIT to INIT_ACK with the flush, and the longest frame on the wire
+// (specification, sections 8.6 and 8.1)
 constexpr double HANDSHAKE_US = 62.4;
 constexpr double MAX_FRAME_US = 12.59;
 
-Transaction make(uint8_t cmd, uint32_t addr, int length, uint8_t tag, std::mt19937_64& rng) {
+Transaction request(uint8_t cmd, uint32_t addr, int length, uint8_t tag, std::mt19937_64& rng) {
   Transaction t;
   t.h0.cmd      = cmd;
   t.h0.len_m1   = uint8_t(length - 1);
@@ -38,6 +38,12 @@ Transaction make(uint8_t cmd, uint32_t addr, int length, uint8_t tag, std::mt199
 std::string hex(uint64_t value) {
   char text[24];
   std::snprintf(text, sizeof text, "0x%llx", (unsigned long long)value);
+  return text;
+}
+
+std::string micro(double ps) {
+  char text[24];
+  std::snprintf(text, sizeof text, "%.1f us", ps / US);
   return text;
 }
 
@@ -86,12 +92,20 @@ int uncorrectable_read(Harness& h) {
     if (rsp.h0.tag == 1 && bad_count++ == 0) bad_response = rsp;
     if (rsp.h0.tag == 2 && good_count++ == 0) good_response = rsp;
   };
+  int sends = 0;
+  phy.to_peer_hook = [&](Bytes& b, uint64_t) {
+    LinkParse parse = parse_frame(b);
+    if (parse.check == LinkCheck::ok && parse.frame.hdr0.ftype == FT_DATA)
+      for (const Transaction& t : split_payload(parse.frame.payload).transactions)
+        sends += t.h0.cmd == CMD_RESP_RD && t.h0.tag == 1;
+    return true;
+  };
   uint64_t fcs_before = peer.link.stats.rx_fcs + peer.link.stats.rx_length;
   uint32_t uncorr_before = h.stat(STAT_EXEC_UNCORR);
 
-  peer.enqueue(make(CMD_RD, bad_addr, 1, 1, rng));
+  peer.enqueue(request(CMD_RD, bad_addr, 1, 1, rng));
   h.run_for(5 * US);
-  peer.enqueue(make(CMD_RD, good_addr, 1, 2, rng));
+  peer.enqueue(request(CMD_RD, good_addr, 1, 2, rng));
   h.run_until([&] { return bad_count && good_count; }, h.config.real("answer_us", 300) * US, nullptr);
 
   // Three more replay timeouts, so a resend would be seen
@@ -115,9 +129,11 @@ int uncorrectable_read(Harness& h) {
   if (good_count)
     verdict(h, good_response.h0.status == ST_OK,
             "later response status " + std::to_string(good_response.h0.status) + ", required ST_OK");
+  verdict(h, sends == 1, "frames with a good FCS that carried it: " + std::to_string(sends) + ", required 1");
   verdict(h, bad_fcs == 0, std::to_string(bad_fcs) + " frames of port 0 failed FCS or length at the neighbor");
   verdict(h, uncorr == 1, "executor uncorrectable reads " + std::to_string(uncorr) + ", required 1");
 
+  phy.to_peer_hook = nullptr;
   h.drain(h.config.real("drain_timeout_us", 200) * US);
   h.final_checks();
   return h.failures();
@@ -156,8 +172,7 @@ int replay_double(Harness& h) {
   uint32_t init_interval  = h.read_reg(0x0013);
   double bound = (replay_timeout + init_interval) * CORE_PERIOD + (2 * MAX_FRAME_US + HANDSHAKE_US) * US;
   h.note("bound on the return to UP: CFG0 " + std::to_string(replay_timeout) + " + CFG3 " +
-         std::to_string(init_interval) + " cycles + two longest frames + handshake = " +
-         std::to_string(bound / US) + " us");
+         std::to_string(init_interval) + " cycles, two longest frames and the handshake, " + micro(bound));
 
   // The neighbor loses the first send of the response frame, and the
   // upsets land while the frame waits for its ack.
@@ -185,7 +200,7 @@ int replay_double(Harness& h) {
 
   uint64_t fcs_before   = peer.link.stats.rx_fcs + peer.link.stats.rx_length;
   uint32_t double_before = h.stat(STAT_LINKTX_ECC2);
-  peer.enqueue(make(CMD_RD, AddressPlan::request_base(0) + 0x2000, 4, 1, rng));
+  peer.enqueue(request(CMD_RD, AddressPlan::request_base(0) + 0x2000, 4, 1, rng));
   h.run_until([&] { return seq >= 0; }, 200 * US, "the response frame");
   if (seq < 0) return h.failures();
 
@@ -196,13 +211,12 @@ int replay_double(Harness& h) {
   double took = h.now_ps() - flipped_at;
   verdict(h, back, std::string("link ") + (back ? "UP again" : "not UP again") + " with epoch " +
                        std::to_string(peer.link.rx_epoch()) + " (was " + std::to_string(epoch) + ") " +
-                       std::to_string(took / US) + " us after the upsets, bound " + std::to_string(bound / US) +
-                       " us");
+                       micro(took) + " after the upsets, bound " + micro(bound));
 
   // The lost response is given up, and a later read must be answered
   h.expect(peer.abandon(1), "the first read is no longer outstanding at the neighbor");
   uint64_t responses = peer.stats.responses;
-  peer.enqueue(make(CMD_RD, AddressPlan::request_base(0) + 0x3000, 2, 2, rng));
+  peer.enqueue(request(CMD_RD, AddressPlan::request_base(0) + 0x3000, 2, 2, rng));
   bool answered = h.run_until([&] { return peer.stats.responses > responses; }, 200 * US, nullptr);
   verdict(h, answered, std::string("later read ") + (answered ? "answered" : "not answered within 200 us"));
 
@@ -270,7 +284,7 @@ int illegal_data(Harness& h) {
     if (!h.run_until([&] { return settled(h, 0); }, 500 * US, "the link to settle")) break;
 
     uint32_t addr = AddressPlan::request_base(0) + 0x4000 + 0x100 * uint32_t(index);
-    Transaction write = make(CMD_WR, addr, 2, 0, rng);
+    Transaction write = request(CMD_WR, addr, 2, 0, rng);
     write.h1.ret_addr = 0;
     Transaction stale_write = write;
     for (uint64_t& word : stale_write.data) word = ~word;
@@ -313,7 +327,7 @@ int illegal_data(Harness& h) {
     });
 
     peer.enqueue(write);
-    peer.enqueue(make(CMD_RD, addr, 2, uint8_t(10 + index), rng));
+    peer.enqueue(request(CMD_RD, addr, 2, uint8_t(10 + index), rng));
     h.run_until([&] { return real_at != 0; }, 200 * US, "the real frame N");
     bool answered = h.run_until([&] { return peer.stats.responses > responses_before && settled(h, 0); },
                                 200 * US, nullptr);
