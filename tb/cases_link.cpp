@@ -209,6 +209,7 @@ int replay_double(Harness& h) {
       [&] { return left_up && h.ports_up(0x1) && peer.link.rx_open() && peer.link.rx_epoch() != epoch; },
       bound - (h.now_ps() - flipped_at), nullptr);
   double took = h.now_ps() - flipped_at;
+  h.cycle_hooks.pop_back();
   verdict(h, back, std::string("link ") + (back ? "UP again" : "not UP again") + " with epoch " +
                        std::to_string(peer.link.rx_epoch()) + " (was " + std::to_string(epoch) + ") " +
                        micro(took) + " after the upsets, bound " + micro(bound));
@@ -342,10 +343,12 @@ int illegal_data(Harness& h) {
         moved++;
         other = ack;
       }
+    std::string held = std::to_string(acks.size()) + " frames from the engine before the real frame " +
+                       std::to_string(seq) + " arrived, ";
     verdict(h, !acks.empty() && moved == 0,
-            name + std::to_string(moved) + " of " + std::to_string(acks.size()) + " frames from the engine carried ack " +
-                std::to_string(other) + " before the real frame " + std::to_string(seq) + " arrived, required ack " +
-                std::to_string(seq) + (acks.empty() ? " (no frame seen)" : ""));
+            name + held + (moved ? std::to_string(moved) + " with ack " + std::to_string(other) + " where " +
+                                       std::to_string(seq) + " is required"
+                                 : "all with ack " + std::to_string(seq)));
     uint32_t counted = h.stat(STAT_LINKRX_BAD_HEADER) - bad_header_before;
     verdict(h, counted == 1, name + "bad link headers counted " + std::to_string(counted) + ", required 1");
     verdict(h, answered, name + "read of the real frame " + (answered ? "answered" : "not answered"));
