@@ -2,6 +2,7 @@
 //  cases_link.cpp   Double errors on a link and illegal DATA frames
 // =====================================================================
 
+#include <algorithm>
 #include <cstdio>
 #include <stdexcept>
 
@@ -157,6 +158,31 @@ Signal& replay_block(Harness& h) {
   return *found[0];
 }
 
+// Header of a frame from the engine, also when its FCS is wrong
+LinkHdr0 sent_header(const Bytes& b) {
+  MacResult mac = mac_receive(b, false);
+  return mac.words.empty() ? LinkHdr0{} : LinkHdr0::unpack(mac.words[0]);
+}
+
+// Data of a later read must match the SRAM, because the neighbor's shadow
+// copy is given up at its restart.
+bool answered_from_sram(Harness& h, const Transaction& rsp, uint32_t addr, int length) {
+  if (rsp.h0.cmd != CMD_RESP_RD || rsp.h0.status != ST_OK || int(rsp.data.size()) != length) return false;
+  for (int i = 0; i < length; i++)
+    if (rsp.data[size_t(i)] != h.sram->memory.raw(addr + uint32_t(i)).data) return false;
+  return true;
+}
+
+// Bound on the return to UP under new epochs on both sides, from the
+// upsets at the lost first send of frame S:
+//   resend of S by nak or timeout, first double error read   CFG0 + F
+//   next resend of S, second read, port restart              CFG0 + F
+//   engine QUIET, then its INIT                              CFG3
+//   INIT to the neighbor, its restart, INIT_ACK back         H
+//   neighbor QUIET, then its INIT                            its init interval
+//   INIT to the engine, receive flush, INIT_ACK back         H
+// F is the longest frame ahead of a resend (12.59 us) and H the INIT to
+// INIT_ACK time with the flush (62.4 us).
 int replay_double(Harness& h) {
   h.start();
   if (!h.wait_ports_up(h.active_ports, 6000 * US)) return h.failures();
@@ -167,20 +193,53 @@ int replay_double(Harness& h) {
   std::mt19937_64 rng(h.seed);
   Signal& block = replay_block(h);
   constexpr uint32_t WORD = 2;
+  constexpr int POISONED_SENDS = 2;          // first and second double error read of S
 
   uint32_t replay_timeout = h.read_reg(0x0010);
   uint32_t init_interval  = h.read_reg(0x0013);
-  double bound = (replay_timeout + init_interval) * CORE_PERIOD + (2 * MAX_FRAME_US + HANDSHAKE_US) * US;
-  h.note("bound on the return to UP: CFG0 " + std::to_string(replay_timeout) + " + CFG3 " +
-         std::to_string(init_interval) + " cycles, two longest frames and the handshake, " + micro(bound));
+  uint32_t peer_interval  = peer.link.config.init_interval;
+  double bound = (2.0 * replay_timeout + init_interval + peer_interval) * CORE_PERIOD +
+                 (2 * MAX_FRAME_US + 2 * HANDSHAKE_US) * US;
+  h.note("bound on the return to UP: 2 x CFG0 " + std::to_string(replay_timeout) + " + CFG3 " +
+         std::to_string(init_interval) + " + neighbor " + std::to_string(peer_interval) +
+         " cycles, two longest frames and two handshakes, " + micro(bound));
+
+  // Responses as the neighbor takes them
+  std::vector<int> answered_tags;
+  Transaction later_response;
+  auto scoreboard_response = peer.on_response;
+  peer.on_response = [&](const Transaction& rsp, uint64_t now) {
+    scoreboard_response(rsp, now);
+    answered_tags.push_back(rsp.h0.tag);
+    if (rsp.h0.tag == 2) later_response = rsp;
+  };
+
+  // Requests in flight when the neighbor restarts its transmit side
+  int neighbor_restarts = 0;
+  size_t in_flight = 0;
+  auto kept_restart = peer.link.on_transmit_restart;
+  peer.link.on_transmit_restart = [&]() {
+    neighbor_restarts++;
+    in_flight = peer.outstanding();
+    kept_restart();
+  };
 
   // The neighbor loses the first send of the response frame, and the
   // upsets land while the frame waits for its ack.
   bool dropping = true;
-  int seq = -1, epoch = -1;
+  int seq = -1, epoch = -1, poisoned = 0, poisoned_other = 0;
+  int neighbor_epoch = peer.link.tx_epoch();
   double flipped_at = 0;
+  std::vector<double> poisoned_at;
   phy.to_peer_hook = [&](Bytes& b, uint64_t) {
     LinkParse parse = parse_frame(b);
+    if (parse.check == LinkCheck::fcs) {
+      LinkHdr0 header = sent_header(b);
+      bool same = header.ftype == FT_DATA && int(header.seq) == seq && int(header.epoch) == epoch;
+      (same ? poisoned : poisoned_other)++;
+      poisoned_at.push_back(h.now_ps());
+      return true;
+    }
     if (!dropping || parse.check != LinkCheck::ok || parse.frame.hdr0.ftype != FT_DATA) return true;
     dropping = false;
     seq   = parse.frame.hdr0.seq;
@@ -193,42 +252,75 @@ int replay_double(Harness& h) {
            " bits 3 and 17 flipped");
     return false;
   };
-  bool left_up = false;
+  int engine_restarts = 0;
+  int last_state = h.link_state(0);
   h.cycle_hooks.push_back([&](uint64_t) {
-    if (seq >= 0 && h.link_state(0) != 3) left_up = true;
+    int state = h.link_state(0);
+    if (seq >= 0 && last_state == 3 && state != 3) engine_restarts++;
+    last_state = state;
   });
 
-  uint64_t fcs_before   = peer.link.stats.rx_fcs + peer.link.stats.rx_length;
+  uint64_t lost_before   = peer.stats.lost_by_restart;
   uint32_t double_before = h.stat(STAT_LINKTX_ECC2);
   peer.enqueue(request(CMD_RD, AddressPlan::request_base(0) + 0x2000, 4, 1, rng));
   h.run_until([&] { return seq >= 0; }, 200 * US, "the response frame");
   if (seq < 0) return h.failures();
 
-  // Up again under a new epoch
+  // A second read whose response follows in frame S + 1, behind the gap
+  peer.enqueue(request(CMD_RD, AddressPlan::request_base(0) + 0x2800, 2, 3, rng));
+
+  // Up again under new epochs on both sides
   bool back = h.run_until(
-      [&] { return left_up && h.ports_up(0x1) && peer.link.rx_open() && peer.link.rx_epoch() != epoch; },
+      [&] {
+        return engine_restarts > 0 && h.ports_up(0x1) && peer.link.rx_open() && peer.link.rx_epoch() != epoch &&
+               peer.link.tx_epoch() != neighbor_epoch;
+      },
       bound - (h.now_ps() - flipped_at), nullptr);
   double took = h.now_ps() - flipped_at;
   h.cycle_hooks.pop_back();
-  verdict(h, back, std::string("link ") + (back ? "UP again" : "not UP again") + " with epoch " +
-                       std::to_string(peer.link.rx_epoch()) + " (was " + std::to_string(epoch) + ") " +
-                       micro(took) + " after the upsets, bound " + micro(bound));
+  verdict(h, back, std::string("link ") + (back ? "UP again" : "not UP again") + " with engine epoch " +
+                       std::to_string(peer.link.rx_epoch()) + " (was " + std::to_string(epoch) +
+                       ") and neighbor epoch " + std::to_string(peer.link.tx_epoch()) + " (was " +
+                       std::to_string(neighbor_epoch) + ") " + micro(took) + " after the upsets, bound " +
+                       micro(bound));
+  for (size_t i = 0; i < poisoned_at.size(); i++)
+    h.note("frame with a wrong FCS " + micro(poisoned_at[i] - flipped_at) + " after the upsets");
 
-  // The lost response is given up, and a later read must be answered
-  h.expect(peer.abandon(1), "the first read is no longer outstanding at the neighbor");
-  uint64_t responses = peer.stats.responses;
-  peer.enqueue(request(CMD_RD, AddressPlan::request_base(0) + 0x3000, 2, 2, rng));
-  bool answered = h.run_until([&] { return peer.stats.responses > responses; }, 200 * US, nullptr);
-  verdict(h, answered, std::string("later read ") + (answered ? "answered" : "not answered within 200 us"));
+  // Exactly one restart on each side, and the two reads lost with it
+  verdict(h, engine_restarts == 1, "engine left UP " + std::to_string(engine_restarts) + " times, required once");
+  verdict(h, neighbor_restarts == 1,
+          "neighbor restarted its transmit side " + std::to_string(neighbor_restarts) + " times, required once");
+  uint64_t lost = peer.stats.lost_by_restart - lost_before;
+  bool first_lost = std::count(answered_tags.begin(), answered_tags.end(), 1) == 0;
+  bool second_lost = std::count(answered_tags.begin(), answered_tags.end(), 3) == 0;
+  verdict(h, lost == in_flight && lost == 2 && first_lost && second_lost,
+          std::to_string(lost) + " requests lost by the restart, " + std::to_string(in_flight) +
+              " in flight at it, reads 1 and 3 " + (first_lost && second_lost ? "both unanswered" : "answered") +
+              ", required the 2 in flight");
 
-  uint64_t poisoned = peer.link.stats.rx_fcs + peer.link.stats.rx_length - fcs_before;
-  uint32_t counted  = h.stat(STAT_LINKTX_ECC2) - double_before;
-  verdict(h, poisoned == 1, std::to_string(poisoned) + " frames of port 0 failed FCS or length, required 1");
-  verdict(h, counted >= 1, "replay double errors counted " + std::to_string(counted) + ", required at least 1");
-  h.peer_drops_allowed[0] = 1;
+  // A later read is answered from the SRAM
+  uint32_t later_addr = AddressPlan::request_base(0) + 0x3000;
+  peer.enqueue(request(CMD_RD, later_addr, 2, 2, rng));
+  bool answered = h.run_until([&] { return !later_response.data.empty(); }, 200 * US, nullptr);
+  bool right = answered && answered_from_sram(h, later_response, later_addr, 2);
+  verdict(h, right, std::string("later read ") +
+                        (answered ? (right ? "answered with the SRAM data" : "answered with wrong data or status")
+                                  : "not answered within 200 us"));
+
+  // Poisoned sends and the double errors counted
+  uint32_t counted = h.stat(STAT_LINKTX_ECC2) - double_before;
+  verdict(h, poisoned == POISONED_SENDS && poisoned_other == 0,
+          "sends of seq " + std::to_string(seq) + " with a wrong FCS " + std::to_string(poisoned) + ", other " +
+              std::to_string(poisoned_other) + ", required " + std::to_string(POISONED_SENDS) + " and 0");
+  verdict(h, counted == uint32_t(poisoned),
+          "replay double errors counted " + std::to_string(counted) + ", required one per poisoned send");
+  h.peer_drops_allowed[0] = uint64_t(poisoned);
 
   phy.to_peer_hook = nullptr;
   h.drain(h.config.real("drain_timeout_us", 200) * US);
+  verdict(h, peer.outstanding() == 0, std::to_string(peer.outstanding()) + " requests unanswered after the drain");
+  peer.on_response = scoreboard_response;
+  peer.link.on_transmit_restart = kept_restart;
   h.final_checks();
   return h.failures();
 }
