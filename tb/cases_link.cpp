@@ -326,6 +326,115 @@ int replay_double(Harness& h) {
 }
 
 // =====================================================================
+//  One upset of the replay RAM double error flag
+// =====================================================================
+
+// rd_double of the replay RAM is set anew after every clock edge until a
+// read consumes it, which the replay double error event shows one cycle
+// later. The word itself stays clean, so its frame leaves with a good FCS
+// and the read counts as one double error that no resend repeats.
+constexpr int EVENT_REPLAY_DOUBLE = 38;
+
+int replay_transient(Harness& h) {
+  h.start();
+  if (!h.wait_ports_up(h.active_ports, 6000 * US)) return h.failures();
+
+  Phy& phy = *h.phys[0];
+  Peer& peer = *phy.peer;
+  peer.stop_generation();
+  std::mt19937_64 rng(h.seed);
+
+  std::vector<Signal*> flags = h.signals.match([](const Signal& s) {
+    return s.name == "rd_double" && s.scope.find("g_port[0].") != std::string::npos &&
+           s.scope.find("replay_ram") != std::string::npos;
+  });
+  if (flags.size() != 1)
+    throw std::runtime_error("rd_double of the replay RAM of port 0 found " + std::to_string(flags.size()) +
+                             " times: the case needs the fault build");
+  Signal& flag = *flags[0];
+  Signal& events = h.signals.find("fabric_top", "stat_event");
+
+  // Epochs before the upset
+  int engine_epoch   = peer.link.rx_epoch();
+  int neighbor_epoch = peer.link.tx_epoch();
+  uint64_t lost_before   = peer.stats.lost_by_restart;
+  uint64_t restarts_before = peer.link.stats.restarts;
+  uint32_t double_before = h.stat(STAT_LINKTX_ECC2);
+
+  // Upset during the first send of the first response frame
+  bool armed = false, consumed = false;
+  int forced = 0, left_up = 0, last_state = h.link_state(0);
+  h.cycle_hooks.push_back([&](uint64_t) {
+    int state = h.link_state(0);
+    if (last_state == 3 && state != 3) left_up++;
+    last_state = state;
+    if (!armed || consumed) return;
+    if ((events.get(0) >> EVENT_REPLAY_DOUBLE) & 1) {
+      consumed = true;
+      h.note("rd_double consumed after " + std::to_string(forced) + " forced cycles");
+      return;
+    }
+    flag.set(1);
+    forced++;
+  });
+
+  int poisoned = 0;
+  phy.to_peer_hook = [&](Bytes& b, uint64_t) {
+    poisoned += parse_frame(b).check == LinkCheck::fcs;
+    return true;
+  };
+
+  // Reads whose responses must all arrive with the SRAM data
+  const int READS = 4;
+  std::vector<Transaction> responses(READS);
+  auto scoreboard_response = peer.on_response;
+  peer.on_response = [&](const Transaction& rsp, uint64_t now) {
+    scoreboard_response(rsp, now);
+    if (rsp.h0.tag >= 1 && rsp.h0.tag <= READS) responses[size_t(rsp.h0.tag - 1)] = rsp;
+  };
+  auto read_addr = [](int i) { return AddressPlan::request_base(0) + 0x2000 + 0x100 * uint32_t(i); };
+
+  armed = true;
+  for (int i = 0; i < READS; i++) peer.enqueue(request(CMD_RD, read_addr(i), 4, uint8_t(1 + i), rng));
+  uint32_t replay_timeout = h.read_reg(0x0010);
+  double limit = 200 * US + 3 * replay_timeout * CORE_PERIOD;
+  h.run_until(
+      [&] {
+        for (const Transaction& rsp : responses)
+          if (rsp.data.empty()) return false;
+        return true;
+      },
+      limit, nullptr);
+  h.run_for(3 * replay_timeout * CORE_PERIOD);
+  h.cycle_hooks.pop_back();
+
+  verdict(h, consumed, "one forced rd_double read " + std::string(consumed ? "seen" : "never seen") + " in a send");
+  int delivered = 0;
+  for (int i = 0; i < READS; i++) delivered += answered_from_sram(h, responses[size_t(i)], read_addr(i), 4);
+  verdict(h, delivered == READS,
+          std::to_string(delivered) + " of " + std::to_string(READS) + " reads answered with the SRAM data");
+  verdict(h, left_up == 0 && peer.link.stats.restarts == restarts_before,
+          "engine left UP " + std::to_string(left_up) + " times, neighbor restarted " +
+              std::to_string(peer.link.stats.restarts - restarts_before) + " times, required none");
+  verdict(h, peer.link.rx_epoch() == engine_epoch && peer.link.tx_epoch() == neighbor_epoch,
+          "engine epoch " + std::to_string(peer.link.rx_epoch()) + " (was " + std::to_string(engine_epoch) +
+              "), neighbor epoch " + std::to_string(peer.link.tx_epoch()) + " (was " +
+              std::to_string(neighbor_epoch) + ")");
+  uint64_t lost = peer.stats.lost_by_restart - lost_before;
+  verdict(h, lost == 0, std::to_string(lost) + " requests lost by a restart, required none");
+  uint32_t counted = h.stat(STAT_LINKTX_ECC2) - double_before;
+  verdict(h, counted == 1 && poisoned == 0,
+          "replay double errors counted " + std::to_string(counted) + ", frames with a wrong FCS " +
+              std::to_string(poisoned) + ", required 1 and 0");
+
+  phy.to_peer_hook = nullptr;
+  h.drain(h.config.real("drain_timeout_us", 200) * US);
+  peer.on_response = scoreboard_response;
+  h.final_checks();
+  return h.failures();
+}
+
+// =====================================================================
 //  Illegal DATA frames from the neighbor
 // =====================================================================
 
@@ -465,12 +574,14 @@ int illegal_data(Harness& h) {
 // =====================================================================
 
 bool link_scenario(const std::string& scenario) {
-  return scenario == "uncorrectable_read" || scenario == "replay_double" || scenario == "illegal_data";
+  return scenario == "uncorrectable_read" || scenario == "replay_double" || scenario == "replay_transient" ||
+         scenario == "illegal_data";
 }
 
 int link_case(Harness& h, const std::string& scenario) {
   if (scenario == "uncorrectable_read") return uncorrectable_read(h);
   if (scenario == "replay_double") return replay_double(h);
+  if (scenario == "replay_transient") return replay_transient(h);
   return illegal_data(h);
 }
 

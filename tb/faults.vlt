@@ -14,3 +14,4 @@ public_flat_rw -module "mac_rx"        -var "word"
 public_flat_rw -module "mac_tx"        -var "word"
 public_flat_rw -module "mac_tx"        -var "wire_byte"
 public_flat_rw -module "mac_tx"        -var "crc_byte"
+public_flat_rw -module "ecc_ram"       -var "rd_double"
