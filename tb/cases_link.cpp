@@ -277,7 +277,6 @@ int replay_double(Harness& h) {
       },
       bound - (h.now_ps() - flipped_at), nullptr);
   double took = h.now_ps() - flipped_at;
-  h.cycle_hooks.pop_back();
   verdict(h, back, std::string("link ") + (back ? "UP again" : "not UP again") + " with engine epoch " +
                        std::to_string(peer.link.rx_epoch()) + " (was " + std::to_string(epoch) +
                        ") and neighbor epoch " + std::to_string(peer.link.tx_epoch()) + " (was " +
@@ -286,10 +285,7 @@ int replay_double(Harness& h) {
   for (size_t i = 0; i < poisoned_at.size(); i++)
     h.note("frame with a wrong FCS " + micro(poisoned_at[i] - flipped_at) + " after the upsets");
 
-  // Exactly one restart on each side, and the two reads lost with it
-  verdict(h, engine_restarts == 1, "engine left UP " + std::to_string(engine_restarts) + " times, required once");
-  verdict(h, neighbor_restarts == 1,
-          "neighbor restarted its transmit side " + std::to_string(neighbor_restarts) + " times, required once");
+  // The two reads in flight lost with the restart
   uint64_t lost = peer.stats.lost_by_restart - lost_before;
   bool first_lost = std::count(answered_tags.begin(), answered_tags.end(), 1) == 0;
   bool second_lost = std::count(answered_tags.begin(), answered_tags.end(), 3) == 0;
@@ -306,6 +302,12 @@ int replay_double(Harness& h) {
   verdict(h, right, std::string("later read ") +
                         (answered ? (right ? "answered with the SRAM data" : "answered with wrong data or status")
                                   : "not answered within 200 us"));
+
+  // Exactly one restart on each side
+  h.cycle_hooks.pop_back();
+  verdict(h, engine_restarts == 1, "engine left UP " + std::to_string(engine_restarts) + " times, required once");
+  verdict(h, neighbor_restarts == 1,
+          "neighbor restarted its transmit side " + std::to_string(neighbor_restarts) + " times, required once");
 
   // Poisoned sends and the double errors counted
   uint32_t counted = h.stat(STAT_LINKTX_ECC2) - double_before;
