@@ -470,7 +470,7 @@ nak                 a nak resends exactly that frame, a nak outside [A, N) is
 timeout             frame A is resent within 40 cycles after the timeout, the
                     ack restarts the timer
 credit_release      a release gives a CONTROL frame with the new counter, no
-                    sooner than ``cfg_ctrl_gap`` after the last
+                    sooner than ``cfg_ctrl_gap`` after the last was queued
 keepalive           CONTROL frames at ``cfg_keepalive`` spacing when idle
 substitution        a resend carries the current ack and release counter and
                     the original payload, a pending nak reaches a header
