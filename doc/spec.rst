@@ -331,19 +331,19 @@ so the peer, which rebuilds its credits at 768 words on that INIT_ACK, can
 never see full credits while old transactions are still queued.
 
 A double error in a replay word or in the stored length of a replay slot
-would fail every resend of that frame alike, so replay cannot recover it.
-A payload word with a double error is sent as read, and its frame ends
-with a wrong FCS. A frame whose length has a double error is not sent,
-and the replay timer resends it later. The first such read of a frame is
-only noted, because one upset of the decoder flag can cause it. A double
-error on a later read of the same frame, by a nak or timeout resend,
-restarts the port. One on another frame moves the note to that frame, and
-the note is cleared when the frame is acknowledged. The port restarts as
-after an isolation, without the PHY reset. The
-receive side must restart too, because the peer abandons every transaction
-of the link on the new INIT and would otherwise be sent responses that it
-no longer expects. The next INIT carries y = 0, so the peer also restarts
-its transmit side. The responses in the replay buffer are lost.
+would fail every resend of that frame alike, so replay cannot recover it. A
+payload word with a double error is sent as read, and its frame ends with a
+wrong FCS. A frame whose length has a double error is not sent, and the
+replay timer resends it later. The first such read of a frame is only
+noted, because one upset of the decoder flag can cause it. A double error
+on a later read of the same frame, by a nak or timeout resend, restarts the
+port. One on another frame moves the note to that frame, and the note is
+cleared when the frame is acknowledged. The port restarts as after an
+isolation, without the PHY reset. The receive side must restart too,
+because the peer abandons every transaction of the link on the new INIT and
+would otherwise be sent responses that it no longer expects. The next INIT
+carries y = 0, so the peer also restarts its transmit side. The responses
+in the replay buffer are lost.
 
 The transmit side is restarted by an INIT only when y is 0, which means
 that the peer's receive side holds no stream of this port. Restarting on
