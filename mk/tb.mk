@@ -18,7 +18,7 @@ TB_COV_BIN   := $(TB_DIR)/cov/Vfabric_top
 TB_DEPS      := $(TB_RTL) $(TB_CPP) $(TB_HEADERS) $(TB_MODEL_CPP) $(wildcard model/*.hpp) tb/public.vlt
 TB_RUN       := $(PYTHON) tb/run_cases.py --jobs 3 --fault-bin $(TB_FAULT_BIN)
 
-.PHONY: tb-build tb-short tb-full tb-selftest coverage tb-netlist tb-4state
+.PHONY: tb-build tb-short tb-random-init tb-full tb-selftest coverage tb-netlist tb-4state
 
 # =====================================================================
 #  Build
@@ -44,8 +44,18 @@ tb-build: $(TB_BIN) $(TB_FAULT_BIN)
 #  Cases
 # =====================================================================
 
+# tb_random_init is a listed miss (tests/checks.tsv), so it runs in a
+# row of its own. Its verdict line is printed only when the case itself
+# reported failures, so a crash is not taken for the known miss.
+TB_SHORT_CASES := $(filter-out %/tb_random_init,$(TB_CASES))
+
 tb-short: $(TB_BIN) $(TB_FAULT_BIN)
-	$(TB_RUN) --bin $(TB_BIN) --out $(TB_DIR)/short $(TB_CASES)
+	$(TB_RUN) --bin $(TB_BIN) --out $(TB_DIR)/short $(TB_SHORT_CASES)
+
+tb-random-init: $(TB_BIN) $(TB_FAULT_BIN)
+	@$(TB_RUN) --bin $(TB_BIN) --out $(TB_DIR)/short tests/cases/tb_random_init || \
+	  { log=$(TB_DIR)/short/tb_random_init.log; grep '^FAIL ' $$log | head -5; \
+	    if grep -q '^FAIL tb_random_init (' $$log; then echo "tb-random-init: FAIL"; fi; exit 1; }
 
 tb-full: $(TB_BIN) $(TB_FAULT_BIN)
 	$(TB_RUN) --bin $(TB_BIN) --out $(TB_DIR)/full --full --record runs/tb/full_runs.txt $(TB_CASES)

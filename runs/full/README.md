@@ -2,28 +2,30 @@
 
 ## Run
 
-The latest run is the synthesis, `check-tmr`, `check-pins`, `depth` and
-`pnr-packonly` stages on a clean checkout of commit 92673e6, on the
-LFE5U-85F-8BG381 with `constraints/fabric.lpf` (Yosys 0.69,
-`flow/synth.tcl`, on a loaded machine).
+The latest run is the synthesis, `check-tmr`, `check-tmr-reads`,
+`check-pins`, `check-resets`, `depth` and `pnr-packonly` stages on the
+RTL of commit 70794f9, on the LFE5U-85F-8BG381 with
+`constraints/fabric.lpf` (Yosys 0.69, `flow/synth.tcl`, on a loaded
+machine).
 
-    make synth check-tmr check-tmr-reads check-pins depth pnr-packonly
+    make synth check-tmr check-tmr-reads check-pins check-resets depth pnr-packonly
 
 ## Result
 
-The engine fits. Packing places 79,645 logic cells in 83,640 sites, and
+The engine fits. Packing places 80,740 logic cells in 83,640 sites, and
 the copy regions of every set are planned at least two tiles apart.
 
 ```
-LUT4 equivalent         76217    83640  91.1%
-FF (TRELLIS_FF)         30082    83640  36.0%
+LUT4 equivalent         77360    83640  92.5%
+FF (TRELLIS_FF)         30325    83640  36.3%
 EBR (DP16KD)              137      208  65.9%
-check_tmr: PASS 426 sets, 17277 flip-flops in their copies
-check_tmr: FAIL 9 of 426 sets            (--own-voters, known issue)
+check_tmr: PASS 435 sets, 17508 flip-flops in their copies
+check_tmr: FAIL 9 of 435 sets            (--own-voters, known issue)
 check_pins: PASS 165 port bits placed with their I/O standard, 143 with I/O logic on pins that hold it
+check_resets: PASS 24 chains, 24 source nets, each from a flip-flop, PLL lock or pin (24 flip-flops)
 logic_depth: PASS every endpoint of 7 clocks within its level budget
 check_fit: PASS every bel type within the device
-TRELLIS_COMB      79645      83640   95.2%
+TRELLIS_COMB      80740      83640   96.5%
 ```
 
 ## Steps
@@ -47,6 +49,7 @@ The following table gives the LUT4 equivalents (LUT4 + 2 x CCU2C +
 | adders and comparators up to 8 bits in LUTs (65ea44b) | 79,736 | 82,828 |
 | port, executor, credit_mgr, mac_tx and SRAM controller passes (80c4a7c) | 71,129 | 73,977 |
 | timing passes: registered unit interfaces, one-cycle-ahead decisions, kept FIFO compares (92673e6) | 76,217 | 79,645 |
+| repairs of the receive engine: double-error read words re-encoded, exact frame length check, whole-port restart on a second replay double error, age step, scrub timer, reset source registers (70794f9) | 77,360 | 80,740 |
 
 The short carry chains matter because nextpnr adds one CCU2C to every
 chain to bring its carry in or out: at e6b8280, 2,868 such cells (5,736

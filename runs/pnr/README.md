@@ -19,13 +19,15 @@ The runs are given in the following table.
 | D | three small regions per set where a placement without regions put it, copies bound inside (b6383b1 netlist) | 1 | placed, region check passes; router1 stopped after 75 minutes with 73,483 arcs left, router2 stalled near 36,000 overused wires (`regions.md`) |
 | E | none (`FLOW_REGIONS=0`, 91f492e netlist) | 1, 2, 3, 4 | routed; rx and tx met, mem_clk 106.4 to 116.8 MHz, core_clk 55.7 to 62.6 MHz (`timing.md`) |
 | F | none (`FLOW_REGIONS=0`, 92673e6 netlist) | 1, 2, 3, 4 | routed; rx and tx met, mem_clk 96.9 to 101.1 MHz, core_clk 71.1 to 80.2 MHz, bitstream packs (`timing.md`) |
+| G | none (`FLOW_REGIONS=0`, 70794f9 netlist) | 1, 2, 3, 4 | routed; rx and tx met, mem_clk 97.6 to 111.8 MHz, core_clk 75.1 to 80.3 MHz, bitstream packs (`timing.md`) |
 
 Run A places the engine without the copy regions, to see the timing of
 the design itself apart from the region plan. Runs B and C use the
 region plan of `flow/regions.py` with `flow/region_repair.py` before
 routing. Run D and the plans tried before it are described in
 `regions.md`, and runs E and F, the timing rounds after the timing
-passes, in `timing.md`. The sections below describe run A.
+passes, and run G, after the repairs of the receive engine, in
+`timing.md`. The sections below describe run A.
 
 ## Utilization
 

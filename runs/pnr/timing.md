@@ -12,6 +12,7 @@ no allow-fail or allow-unconstrained option) on a clean checkout.
 |---|---|---|---|---|
 | E | 91f492e | 79,070 (94.5 %) | 29,283 | registered mac_rx strobes and voted FIFO increments, one-cycle-ahead decisions in link_rx, sorter and link_tx, registered read-data push, registered port signals of the executor, mac_tx flush, fabric capture of DQ bit 71, synchronized DELAYF controls |
 | F | 92673e6 | 79,645 (95.2 %) | 29,846 | E, plus the registered error-log events and sequencer outputs, the granted write-data handshake, the async_fifo level fix and kept full compares, and the bit 71 falling-edge launch held at its pin |
+| G | 70794f9 | 80,740 (96.5 %) | 30,089 | F, plus the DQ output-enable group registers (c70d13c), the re-encoded double-error read words and the age step of the executor, the exact frame length check of link_rx, the whole-port restart on a second replay double error in link_tx, the scrub timer, and a source register in front of every reset chain |
 
 ## Run E
 
@@ -102,3 +103,63 @@ The DELAYF controls, which failed 1,080 times in run A, are synchronized.
 of 1,728,123 bytes with no message. The flash image was not built,
 because the fallback image (`make pack`) misses mem_clk at 104.85 MHz
 and its place-and-route step stops on that.
+
+## Run G
+
+Run G places and routes the netlist after the repairs of this round
+(`make pnr-seeds timing crossings FLOW_REGIONS=0`, four seeds side by
+side on a loaded machine, about 40 minutes each). The following table
+gives Fmax per clock. No hold violation was reported on any seed.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk[0] | 125.0 MHz | 146.65 | 151.52 | 154.18 | 139.30 |
+| rx_clk[1] | 125.0 MHz | 151.15 | 152.51 | 157.80 | 145.84 |
+| rx_clk[2] | 125.0 MHz | 147.78 | 148.96 | 152.16 | 145.62 |
+| rx_clk[3] | 125.0 MHz | 142.03 | 148.90 | 145.31 | 143.91 |
+| tx_clk | 125.0 MHz | 135.91 | 137.49 | 128.45 | 136.31 |
+| mem_clk | 150.0 MHz | 101.90 | 111.76 | 97.63 | 108.67 |
+| core_clk | 87.5 MHz | 78.45 | 79.63 | 80.29 | 75.05 |
+
+```
+timing: FAIL committed seed misses timing, 0 of 3 other seeds meet it
+```
+
+The worst paths of the two failing clocks are given in the following
+table.
+
+| Seed | Clock | Path | Delay | Routing |
+|---|---|---|---|---|
+| 1 | mem_clk | `memory.dq_q` to `memory.flag_named` (read-data decode) | 9.81 ns | 8.70 ns |
+| 3 | mem_clk | the same | 10.24 ns | 9.13 ns |
+| 1 | core_clk | `engine.seen_tmr` to `resets.g_port[3].control.drive_tmr`, 23 steps | 12.75 ns | 10.55 ns |
+| 3 | core_clk | `engine.lock_tmr` to `resets.g_rx[1].rx_source_tmr` | 12.45 ns | 10.26 ns |
+| 4 | core_clk | port 0 `link.flush_tmr` to `resets.g_rx[0].rx_source_tmr` | 13.32 ns | 11.13 ns |
+
+The DQ output enable is gone from the mem_clk worst paths. Every seed
+now ends in the flags of the read-data decode, which sit far from the
+DQ capture registers at the pins, with nine tenths of the path in wire.
+A single seed on an intermediate netlist (059614f, before the link
+repairs) reached 136.20 MHz on mem_clk with its worst path in the burst
+counter of `sram_ctrl`, so the decode placement varies from run to run.
+The core_clk paths now end in the port sequencers and in the new reset
+source registers, which take the next state of the port and domain
+sequencers and so see the flush and lock state of the ports and the
+executor across the die.
+
+`flow/crossings.py` on seed 1 lists 2,674 crossings and fails 382, all
+reads of the distributed-RAM FIFOs over their bound, as in run F. No
+crossing is unsynchronized, and every reset chain is set from a source
+register.
+
+```
+core     tx       FIFO memory read       324     7.358     7.000  FAIL    g_port[2].link.tx_fifo.fifo.held_syndrome_TRELLIS_FF_Q_5.DI
+mem      core     FIFO memory read        58     7.064     5.667  FAIL    memory.event_fifo.fifo.held_syndrome_TRELLIS_FF_Q_7.DI
+crossings: FAIL 382 of 2674 crossings
+```
+
+`ecppack --compress` packs the configuration of seed 1 into 1,737,032
+bytes with no message. The fallback image was not placed again in this
+round (it missed mem_clk at 104.85 MHz after run F), so the flash image
+was not built.
+
