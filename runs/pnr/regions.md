@@ -154,3 +154,33 @@ and the placement picture (`runs/placement/`) is drawn from `placed.json`.
 Seeds 2 to 4 were not placed. The net sums and the row and column demand
 of this record were made by a scratch script over the placed JSON and the
 netlist, which is not part of the flow.
+
+## Netlist of 70794f9
+
+The region run was repeated on the netlist of run G (`make pnr
+FLOW_PNR_LIMIT=100m`, seed 1, fill 0.75, 80,740 logic cells or 96.5 %).
+The guide placement took 15 minutes. `regions.py` then drew and filled
+every region:
+
+```
+regions.py: 372 of 372 groups drawn where the guide placed them
+regions.py: 45513 cells pinned inside their regions, 71 groups grown, 0 movement units left to the placer
+regions.py: 44917 copy cells of 435 sets in 1116 regions, gap 2 tiles
+```
+
+HeAP placed the rest for three iterations and then wrote nothing more
+for 67 minutes, after which the run was stopped, so no placement was
+written and `check_regions` could not be run on it. The last lines of
+the log were
+
+```
+Info:     at iteration #2, type ALL: wirelen solved = 460246, spread = 870474, legal = 1077725; time = 10.62s
+Info:     at iteration #3, type ALL: wirelen solved = 471099, spread = 810883, legal = 1023866; time = 10.17s
+```
+
+The region plan itself passes `check_regions` in `pnr-packonly`
+(372 units, 435 sets, regions at least 2 tiles apart). The netlist has
+3,579 more logic cells than the b6383b1 netlist of run D (77,161), and
+with the copies pinned the legaliser of HeAP finds no room, as on the
+runs of the plans tried above that hung.
+
